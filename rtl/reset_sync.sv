@@ -1,0 +1,23 @@
+// Reset synchronizer
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+  logic stage_1;
+  logic stage_2;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end else begin
+      stage_1 <= 1'b1;
+      stage_2 <= stage_1;
+    end
+  end
+
+  // Bypass the synchronizer in test mode so that the tester controls reset directly
+  assign rst_n_out = test_mode ? rst_n_in : stage_2;
+endmodule
