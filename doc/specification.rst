@@ -286,7 +286,8 @@ both lanes' ``H`` and the template word at each lane's tap (tap 0 for a lane
 without a record), and writes ``H`` and word 128+c back. A walk that has not
 finished when the next burst starts, which only an early ``sample_tuser``
 can cause, is ended there, and the channels it did not reach skip that
-period's sample. The walk is paced, so even a period in which every record
+period's sample. A period cut short before the flux word of channel 127
+starts no walk, so the trigger never sees its flux words. The walk is paced, so even a period in which every record
 closes makes events no faster than one per 15 cycles, against one per 16
 that the merge takes from each partition at full load. The queue of 16
 covers the difference.

@@ -295,6 +295,11 @@ class Partition:
     # stream
 
     def _start_period(self, tag):
+        # drop a cut-short period's words, since such a period starts no walk
+        ended = [word for word in self.pending if word.period == self.period]
+        if ended and ended[-1].channel != CHANNELS - 1:
+            self.pending = [word for word in self.pending
+                            if word.period != self.period]
         self.synced = True
         self.parity ^= 1
         self.period_tag = tag
