@@ -21,4 +21,70 @@ module sram_1p_256x64 (
   input  logic        bist_clear,
   output logic        bist_fail
 );
+  logic        men;
+  logic [63:0] dout;
+  logic        macro_bist_en;
+  logic        macro_bist_men;
+  logic        macro_bist_wen;
+  logic        macro_bist_ren;
+  logic [7:0]  macro_bist_addr;
+  logic [63:0] macro_bist_din;
+  logic [63:0] macro_bist_bm;
+
+  // Collar; it answers port-A operations only
+  memory_collar #(
+    .WIDTH (64),
+    .PORT  (1'b0)
+  ) u_collar (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .access          (req),
+    .read            (~write),
+    .macro_men       (men),
+    .rdata           (rdata),
+    .macro_dout      (dout),
+    .macro_bist_en   (macro_bist_en),
+    .macro_bist_men  (macro_bist_men),
+    .macro_bist_wen  (macro_bist_wen),
+    .macro_bist_ren  (macro_bist_ren),
+    .macro_bist_addr (macro_bist_addr),
+    .macro_bist_din  (macro_bist_din),
+    .macro_bist_bm   (macro_bist_bm),
+    .bist_enable     (bist_enable),
+    .bist_men        (bist_men),
+    .bist_wen        (bist_wen),
+    .bist_port       (bist_port),
+    .bist_addr       (bist_addr),
+    .bist_data       (bist_data),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail)
+  );
+
+  // Keep REN low on a write so that DOUT holds the last read
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (wmask),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (macro_bist_en),
+    .A_BIST_MEN  (macro_bist_men),
+    .A_BIST_WEN  (macro_bist_wen),
+    .A_BIST_REN  (macro_bist_ren),
+    .A_BIST_ADDR (macro_bist_addr),
+    .A_BIST_DIN  (macro_bist_din),
+    .A_BIST_BM   (macro_bist_bm)
+  );
+
+  // Check that no access comes next to a BIST_EN edge
+  // The property avoids |-> and $changed because one synthesis front end rejects both.
+  bist_edge_clear : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (macro_bist_en == $past(macro_bist_en)) || !(men | macro_bist_men | $past(men | macro_bist_men))
+  );
 endmodule
