@@ -411,8 +411,10 @@ Where requests meet
      - APB serves one at a time, in order
    * - MBIST start and queued events
      - the event in the output flops completes; the rest are dropped and
-       counted, in ``PSTATUS.DROPPED`` for a partition's queue and divider
-       and in ``EVENT_DROP`` for the FIFO
+       counted, in ``PSTATUS.DROPPED`` for a partition's queue and in
+       ``EVENT_DROP`` for the FIFO. A record already in a partition's
+       divider, or made in the walk's last slot, is queued and sent after
+       the run
    * - ``mbist_run`` and ``MBIST_CTRL.START`` together
      - one run
 
