@@ -410,11 +410,10 @@ Where requests meet
    * - two host requests
      - APB serves one at a time, in order
    * - MBIST start and queued events
-     - the event in the output flops completes; the rest are dropped and
-       counted, in ``PSTATUS.DROPPED`` for a partition's queue and in
-       ``EVENT_DROP`` for the FIFO. A record already in a partition's
-       divider, or made in the walk's last slot, is queued and sent after
-       the run
+     - the event in the output flops completes. Every other event queued
+       or in flight is dropped and counted once, in ``PSTATUS.DROPPED`` of
+       its partition if that queue flushed it, and in ``EVENT_DROP``
+       otherwise, since the merge finds no room in the FIFO during the run
    * - ``mbist_run`` and ``MBIST_CTRL.START`` together
      - one run
 
