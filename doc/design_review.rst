@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reading concrete cases through it and recomputing its budgets. A second
+reading added cases 12 to 15. Each row gives the failing case, its severity,
+the fix now in the specification, and the bench run (``+test=NAME``) or flow
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After power-up or a core reset alone, the first burst reads state
+       words that nothing wrote. Unwrap is recursive, so every flux word
+       stays unknown, and the record-open flag, the queue write and
+       ``event_tvalid`` follow. A reset in mid-record would resume the
+       record.
+     - high
+     - A clear walk zeroes the state and history memories after every core
+       reset and every MBIST run. Zero means no record. The trigger waits
+       for four samples.
+     - ``core_reset``, ``reset_length``; the four-state reset run;
+       gate-level runs from random starts
+   * - 2
+     - With capture finished and its clock gate closed, a host read of the
+       capture memory waits for ever. Templates loaded before the stream
+       starts are never written. MBIST behind closed gates compares stale
+       data.
+     - high
+     - Each gate's enable is the unit's busy flag, a host request waiting
+       for it, or MBIST running.
+     - ``host_access``, ``capture``, ``mbist``
+   * - 3
+     - When every record closes in one period, each partition makes 256
+       events in a 512-cycle walk while the FIFO takes one event in 16
+       cycles from each, so a short queue drops most of them.
+     - high
+     - The walk is paced at one channel every 30 cycles (3,840 cycles a
+       period) and the partition queue holds 16 events.
+     - ``workload``: no event dropped with ``event_tready`` high
+   * - 4
+     - Events that close in one period but merge on either side of a
+       ``ramp_start`` edge get timestamps a period apart, and the cycle
+       field measures queue position.
+     - medium
+     - Each event carries the 4-bit tag of its period, and the top extends
+       it from the count latched at that partition's ``sample_tuser``.
+     - ``review``
+   * - 5
+     - Template set 1, tap 255 of partition 3 lies beyond a 12-bit address.
+     - medium
+     - ``apb_paddr`` has 16 bits, with the map in the interface document.
+     - ``review``
+   * - 6
+     - A host read of the completed sums of channels 125 to 127 in the first
+       sample-0 slots meets the last period's final writes.
+     - medium
+     - Sum reads wait until no accumulator write to that bank is in flight.
+     - ``host_access``
+   * - 7
+     - MBIST started or ended with the stream running changes ``BIST_EN``
+       next to a functional access, and March data left in the history
+       memory fires the trigger on every channel.
+     - medium
+     - Collars hold both ``MEN`` pins low around each ``BIST_EN`` edge, the
+       stream is discarded during MBIST, and the clear walk follows it.
+     - ``mbist``, with the wrappers' assertion on every macro
+   * - 8
+     - A host read waits for a slot, ``presetn`` is pulsed alone, and the
+       first access after it is a write: the old acknowledge completes it
+       and the write is lost.
+     - medium
+     - The core side abandons a waiting request when its request falls, and
+       the APB side raises no request until the acknowledge is low.
+     - ``apb_reset``
+   * - 9
+     - The planned cell area lies below the area of the scan flops alone,
+       so the planned outline would start at 70 to 74% utilization.
+     - high
+     - The outline is fixed from trial synthesis with scan flops mapped, and
+       the partition grows in width.
+     - trial synthesis and the floorplan check
+   * - 10
+     - The current from the TopMetal2 taps reaches the spine along the
+       partitions' TopMetal1 straps, which neither level's drop analysis
+       counts, and the power estimate left out the sum memories and the
+       flop clock pins.
+     - medium
+     - The straps are sized for the whole die, the 2% budget is split
+       between the levels, and a flat drop script adds the strap leg.
+     - both levels' drop results and the flat drop script
+   * - 11
+     - The only vertical path between the partition's bands is the gap
+       between the middle macros, which a 60 um gap cannot carry with the
+       collars' wiring.
+     - medium
+     - Collars stand beside their macros and the gap is about 100 um wide,
+       with repeaters only.
+     - partition global-route overflow and congestion map
+   * - 12
+     - The partition counted its own ``sample_tuser`` while the top counted
+       ``ramp_start``. A core reset between the two strobes leaves them one
+       apart for good, and an event's timestamp lands 15 periods early.
+     - high
+     - The partition keeps no period count. Its tag is the low four bits of
+       the top's count, sent with ``sample_tuser``.
+     - ``review``
+   * - 13
+     - MBIST overwrites the event FIFO while its pointers still show queued
+       events, which then leave as valid data, and a walk in progress reads
+       test data as records.
+     - high
+     - An MBIST start ends the walk, drops and counts queued events but the
+       one in the output flops, and resets the FIFO and capture pointers.
+     - ``mbist``
+   * - 14
+     - With no stream running, a host read of a sum waits for a sample-0
+       slot that never comes, and the APB bus hangs.
+     - high
+     - A sum read is served in any cycle with port A free and no write to
+       that bank in flight.
+     - ``host_access``
+   * - 15
+     - After a record closes, the history holds no samples, so the slope
+       trigger would compare against leftover sum bits.
+     - medium
+     - A close clears the history and restarts the four-sample hold-off,
+       and the closing sample does not count.
+     - ``workload``, ``review``

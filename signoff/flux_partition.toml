@@ -1,0 +1,31 @@
+include = "signoff/flux_partition.limits.toml"
+design = "designs/flux_partition.json"
+
+[files]
+synth = "build/flux_partition/synth/flux_partition.v"
+def = "build/flux_partition/final/flux_partition.def"
+gds = "build/flux_partition/final/flux_partition.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flux_partition_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/flux_partition_scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/flux_partition_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -1,0 +1,37 @@
+include = "signoff/flux_readout.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flux_readout/synth/flux_readout.v"
+def = "build/flux_readout/final/flux_readout.def"
+gds = "build/flux_readout/final/flux_readout.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "flux_partition"
+lef = "build/flux_partition/views/flux_partition.lef"
+gds = "build/flux_partition/final/flux_partition.gds"
+lib = { slow = "build/flux_partition/views/flux_partition_slow.lib", typical = "build/flux_partition/views/flux_partition_typ.lib", fast = "build/flux_partition/views/flux_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flux_readout_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/flux_readout_scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/flux_readout_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
