@@ -1,0 +1,46 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - partition, first placement, reset pin west
+     - detailed placement
+     - -2.570
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - partition, reset pin beside the clock
+     - detailed placement
+     - -0.408
+     - -5.392
+     - -0.642 (ideal clocks)
+     - not run
+     - not run
+     - not recorded
+   * - partition, reset budget 2.5 ns
+     - detailed placement, trial global route
+     - +0.092 (-11.8 at global route)
+     - 0.000
+     - -0.642 (ideal clocks)
+     - 5,219 tracks
+     - not run
+     - not recorded
+   * - partition, pocket blocked, lower reserve
+     - detailed placement, trial global route
+     - -0.145 (+0.108 at global route)
+     - -1.038 (0.000 at global route)
+     - -0.643 (ideal clocks)
+     - 724 edges over adjusted capacity, none without free tracks
+     - not run
+     - 779,602 (61.9 %)
