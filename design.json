@@ -1,6 +1,7 @@
 {
   "top": "flux_readout",
   "files": [
+    "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/memory_collar.sv",
     "rtl/sram_1p_256x64.sv",
@@ -26,7 +27,6 @@
     "rtl/event_merge.sv",
     "rtl/flux_egress.sv",
     "rtl/mbist_controller.sv",
-    "rtl/reset_sync.sv",
     "rtl/sample_ingress.sv",
     "rtl/sync_bit.sv",
     "rtl/test_control.sv",

@@ -47,6 +47,16 @@ module flux_partition #(
   input  logic        scan_en,
   input  logic        test_mode
 );
+  logic        reset_n;
+
+  // Retime the reset release at the partition, so that its own tree gets a whole cycle
+  reset_sync u_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reset_n)
+  );
+
   // MBIST pins
   logic        bist_enable_q;
   logic        bist_men_q;
@@ -150,8 +160,8 @@ module flux_partition #(
   logic        record_dropped;
 
   // Register the MBIST pins
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       bist_enable_q    <= 1'b0;
       bist_men_q       <= 1'b0;
       bist_wen_q       <= 1'b0;
@@ -177,7 +187,7 @@ module flux_partition #(
   // Samples in
   sample_input u_sample_input (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_n),
     .sample_tdata  (sample_tdata),
     .sample_tuser  (sample_tuser),
     .sample_tvalid (sample_tvalid),
@@ -197,7 +207,7 @@ module flux_partition #(
     .STAGES (9)
   ) u_beat_delay_reference (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (reset_n),
     .flush     (bist_enable_q),
     .in_valid  (beat_valid),
     .in_data   ({beat_index, beat_channel, beat_parity}),
@@ -210,7 +220,7 @@ module flux_partition #(
     .STAGES (1)
   ) u_beat_delay_accumulate (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (reset_n),
     .flush     (bist_enable_q),
     .in_valid  (reference_valid),
     .in_data   ({reference_index, reference_channel, reference_parity}),
@@ -224,7 +234,7 @@ module flux_partition #(
     .STAGES (13)
   ) u_beat_delay_word (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (reset_n),
     .flush     (bist_enable_q),
     .in_valid  (accumulate_valid & (accumulate_index == 5'd31)),
     .in_data   (accumulate_channel),
@@ -234,7 +244,7 @@ module flux_partition #(
 
   ramp_reference u_ramp_reference (
     .clk    (core_clk),
-    .rst_n  (core_rst_n),
+    .rst_n  (reset_n),
     .quanta (ramp_quanta),
     .index  (reference_index),
     .cosine (cosine),
@@ -244,7 +254,7 @@ module flux_partition #(
   // Lane 0
   phase_cordic u_phase_cordic_0 (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (reset_n),
     .in_i  (sample_data[15:0]),
     .in_q  (sample_data[31:16]),
     .phase (phase_0)
@@ -252,7 +262,7 @@ module flux_partition #(
 
   ramp_accumulator u_ramp_accumulator_0 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reset_n),
     .flush        (bist_enable_q),
     .beat_valid   (accumulate_valid),
     .beat_index   (accumulate_index),
@@ -282,7 +292,7 @@ module flux_partition #(
 
   flux_cordic u_flux_cordic_0 (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (reset_n),
     .sum_i (final_i_0),
     .sum_q (final_q_0),
     .phase (flux_phase_0)
@@ -296,7 +306,7 @@ module flux_partition #(
 
     phase_cordic u_phase_cordic (
       .clk   (core_clk),
-      .rst_n (core_rst_n),
+      .rst_n (reset_n),
       .in_i  (sample_data[47:32]),
       .in_q  (sample_data[63:48]),
       .phase (phase_1)
@@ -304,7 +314,7 @@ module flux_partition #(
 
     ramp_accumulator u_ramp_accumulator (
       .clk          (core_clk),
-      .rst_n        (core_rst_n),
+      .rst_n        (reset_n),
       .flush        (bist_enable_q),
       .beat_valid   (accumulate_valid),
       .beat_index   (accumulate_index),
@@ -334,7 +344,7 @@ module flux_partition #(
 
     flux_cordic u_flux_cordic (
       .clk   (core_clk),
-      .rst_n (core_rst_n),
+      .rst_n (reset_n),
       .sum_i (final_i_1),
       .sum_q (final_q_1),
       .phase (flux_phase_1)
@@ -353,7 +363,7 @@ module flux_partition #(
     .LANES (LANES)
   ) u_flux_unwrap (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (reset_n),
     .bist_enable      (bist_enable_q),
     .entry_valid      (beat_valid),
     .entry_index      (beat_index),
@@ -390,7 +400,7 @@ module flux_partition #(
     .LANES (LANES)
   ) u_trigger_fit (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .walk_start         (walk_start),
     .walk_tag           (walk_tag),
@@ -436,7 +446,7 @@ module flux_partition #(
 
   event_divider u_event_divider (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_n),
     .in_valid      (record_valid),
     .in_ready      (divider_ready),
     .in_lane       (record_lane),
@@ -452,7 +462,7 @@ module flux_partition #(
     .DEPTH (16)
   ) u_event_queue (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (reset_n),
     .flush     (queue_flush),
     .in_valid  (divider_valid),
     .in_event  (divider_event),
@@ -464,7 +474,7 @@ module flux_partition #(
 
   event_output u_event_output (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reset_n),
     .queue_event  (queue_event),
     .queue_valid  (queue_valid),
     .queue_ready  (queue_ready),
@@ -478,7 +488,7 @@ module flux_partition #(
     .LANES (LANES)
   ) u_partition_config (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (reset_n),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
@@ -513,8 +523,8 @@ module flux_partition #(
   );
 
   // Register the remaining outputs
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       cfg_clear_busy <= 1'b0;
       bist_fail      <= '0;
     end else begin

@@ -29,3 +29,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Port budgets of the partition, which registers every input and output at its pins
+[[timing.port]]
+name = "sample_*"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "flux_*"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "event_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -35,3 +35,64 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Test ports, and the budgets of every port in scan shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "sample_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "ramp_start"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "flux_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "event_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
