@@ -118,3 +118,6 @@ FORCE:
 
 # Top level
 -include flow/flux_readout/rules.mk
+
+# Landing checks
+include scripts/checks.mk

@@ -123,9 +123,11 @@ Top-level ports
      - MBIST end and result, in the core domain
 
 Every input and output is registered at its pin. ``sample_*`` is sampled at
-each rising edge of ``core_clk``. ``ramp_start`` counts once for each rising
-edge seen at a clock edge. ``mbist_run`` and ``test_mode`` pass through
-synchronizers or are static.
+each rising edge of ``core_clk``, and a beat with ``sample_tvalid`` low is
+ignored, whatever ``sample_tuser`` holds. ``ramp_start`` counts once for
+each rising edge, and once if it is already high when the core reset ends.
+``mbist_run`` passes through a synchronizer, and a level that is high
+through the reset is not an edge. ``test_mode`` is static.
 
 Streams
 -------
@@ -331,7 +333,11 @@ event of the selected channel that the merge takes, or by
 ``CAPTURE_CTRL.TRIGGER``. It then writes ``CAPTURE_POST`` more samples,
 stops and sets done. The oldest sample is then at the write pointer. Sample
 n is read at 0x1000 + 2n, two samples a word, sample 2w in the low half.
-Reads of words not yet written return an undefined value.
+Reads of words not yet written return an undefined value. A write of ARM
+and TRIGGER together arms and then triggers, a TRIGGER while not armed is
+ignored, and an event that the merge takes counts as a trigger even when
+the FIFO then drops it. An MBIST start clears armed, triggered, done and
+the pointer.
 
 .. list-table:: Partition registers, offsets from 0x8000 + 0x2000 p
    :header-rows: 1
@@ -374,7 +380,14 @@ Reads of words not yet written return an undefined value.
      - 0
 
 Change ``RAMP`` and ``RECORD`` only while no record is open, to keep a
-record's sums consistent.
+record's sums consistent. A read of ``PERIOD_LO`` also latches the high
+part, which the next read of ``PERIOD_HI`` returns, so read the low word
+first.
+
+A write to the sums window is ignored, and a read of lane 1 at
+``LANES`` = 1 returns 0, both without an error. During MBIST a sum read is
+answered at once with an undefined value, and a template access waits
+until the run ends.
 
 Partition sums: the word at offset 0x800 + 4 (256 l + 2 c + s) is the
 completed sum of lane l and channel c, I for s = 0 and Q for s = 1, of the

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Landing checks
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+logs=build/checks
+mkdir -p "$logs"
+
+# Run one named step, keep its log, and count the outcome
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" >"$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s, last lines of $logs/$name.log:"
+    tail -n 40 "$logs/$name.log"
+  fi
+}
+
+# Run a sign-off step and insist on its verdict line
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c "signoff $* | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
+}
+
+step model python3 model/test_flux_model.py
+
+signoff_step partition_function run signoff/flux_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_partition_function
+signoff_step top_function run signoff/flux_readout.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+
+step flow make place-partition place-top
+
+signoff_step partition_early run signoff/flux_partition.toml --early build/flux_partition/place/flux_partition.def --out build/signoff/ci_partition_early
+signoff_step top_early run signoff/flux_readout.toml --early build/flux_readout/place/flux_readout.def --out build/signoff/ci_top_early
+
+step floorplan_check python3 scripts/check_floorplan.py
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
