@@ -1,0 +1,196 @@
+# Power grid trimming and supply taps
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set tm2 [$tech findLayer TopMetal2]
+set tap_w [expr {round(10.0 * $dbu)}]
+set gap [expr {round(3.0 * $dbu)}]
+
+# Take the spine's TopMetal1 straps off the partitions
+# TopMetal1 over a partition belongs to its own grid, and the straps that
+# miss its pins would otherwise cross it. Vias on the removed stretch go too.
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+set tm1 [$tech findLayer TopMetal1]
+set trimmed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "flux_partition"} continue
+  set outline [$inst getBBox]
+  foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+      set removed {}
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $tm1} continue
+        if {[$box xMax] <= [$outline xMin] || [$box xMin] >= [$outline xMax]
+            || [$box yMax] <= [$outline yMin] || [$box yMin] >= [$outline yMax]} continue
+        lappend removed [list [$box xMin] [$box xMax]]
+        set shape [$box getWireShapeType]
+        set pieces [list [list [$box yMin] [$outline yMin]] [list [$outline yMax] [$box yMax]]]
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        odb::dbSBox_destroy $box
+        foreach piece $pieces {
+          lassign $piece y0 y1
+          if {$y1 > $y0} {
+            odb::dbSBox_create $wire $tm1 $x0 $y0 $x1 $y1 $shape
+          }
+        }
+        incr trimmed
+      }
+      foreach box [$wire getWires] {
+        if {![$box isVia] || "TopMetal1" ni [via_layers $box]} continue
+        if {[$box yMax] <= [$outline yMin] || [$box yMin] >= [$outline yMax]} continue
+        foreach span $removed {
+          lassign $span x0 x1
+          if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+            odb::dbSBox_destroy $box
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "pdn_finish: $trimmed TopMetal1 straps taken off the partitions"
+
+# Tap k stands at k sixths of the die width, VDD and VSS alternating
+# North: VDD at 1, 3 and 5, VSS at 2 and 4. South: the other way round.
+set taps {}
+foreach k {1 2 3 4 5} {
+  set x [expr {[$die xMin] + round(($k * [$die dx] / 6.0) / 10.0) * 10}]
+  lappend taps [list north [expr {$k % 2 ? "VDD" : "VSS"}] $x]
+  lappend taps [list south [expr {$k % 2 ? "VSS" : "VDD"}] $x]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+# Straps of a net on TopMetal2 that span the given stretch of x
+proc straps_over {net layer x0 x1} {
+  set found {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer
+          && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+        lappend found $box
+      }
+    }
+  }
+  return $found
+}
+
+# Open a gap in the other net's straps where a stub passes
+# Vias up to the strap that the gap leaves without metal go with it.
+proc cut_gap {net layer x0 y0 x1 y1} {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![overlaps $box $x0 $y0 $x1 $y1]} continue
+      if {[$box isVia]} {
+        if {[lindex [via_layers $box] 1] eq [$layer getName]} {
+          odb::dbSBox_destroy $box
+        }
+        continue
+      }
+      if {[$box getTechLayer] ne $layer} continue
+      set left [list [$box xMin] [$box yMin] $x0 [$box yMax]]
+      set right [list $x1 [$box yMin] [$box xMax] [$box yMax]]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      foreach piece [list $left $right] {
+        lassign $piece px0 py0 px1 py1
+        if {$px1 > $px0} {
+          odb::dbSBox_create $wire $layer $px0 $py0 $px1 $py1 $shape
+        }
+      }
+    }
+  }
+}
+
+# Find the span of the partitions' supply pins
+set pins_y0 1e12
+set pins_y1 -1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "flux_partition"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      if {[$layer getName] ne "TopMetal1"} continue
+      set pins_y0 [expr {min($pins_y0, [$box yMin])}]
+      set pins_y1 [expr {max($pins_y1, [$box yMax])}]
+    }
+  }
+}
+set landing [expr {round(3.0 * $dbu)}]
+
+foreach tap $taps {
+  lassign $tap edge name x
+  set net [$block findNet $name]
+  set other [$block findNet [expr {$name eq "VDD" ? "VSS" : "VDD"}]]
+  set x0 [expr {$x - $tap_w / 2}]
+  set x1 [expr {$x + $tap_w / 2}]
+
+  # Reach the nearest strap of the tap's own net that crosses the
+  # partitions' supply pins
+  # A strap in the strip between a partition and the die edge meets no pin,
+  # so a tap ending there would feed the grid through narrow stubs only.
+  set straps {}
+  foreach box [straps_over $net $tm2 $x0 $x1] {
+    if {[$box yMax] >= $pins_y0 + $landing && [$box yMin] <= $pins_y1 - $landing} {
+      lappend straps $box
+    }
+  }
+  if {![llength $straps]} {
+    error "pdn_finish: no $name strap on TopMetal2 over the partitions' pins spans x = [expr {$x / double($dbu)}]"
+  }
+  if {$edge eq "north"} {
+    set strap [lindex $straps 0]
+    foreach box $straps {
+      if {[$box yMax] > [$strap yMax]} { set strap $box }
+    }
+    set y0 [$strap yMin]
+    set y1 [$die yMax]
+  } else {
+    set strap [lindex $straps 0]
+    foreach box $straps {
+      if {[$box yMin] < [$strap yMin]} { set strap $box }
+    }
+    set y0 [$die yMin]
+    set y1 [$strap yMax]
+  }
+  cut_gap $other $tm2 [expr {$x0 - $gap}] $y0 [expr {$x1 + $gap}] $y1
+
+  # Draw the stub and its pin
+  set wire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wire $tm2 $x0 $y0 $x1 $y1 STRIPE
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    set term [odb::dbBTerm_create $net $name]
+    $term setSigType [$net getSigType]
+    $term setIoType INOUT
+    $term setSpecial
+  }
+  set pin [odb::dbBPin_create $term]
+  if {$edge eq "north"} {
+    odb::dbBox_create $pin $tm2 $x0 [expr {$y1 - $tap_w}] $x1 $y1
+  } else {
+    odb::dbBox_create $pin $tm2 $x0 $y0 $x1 [expr {$y0 + $tap_w}]
+  }
+  $pin setPlacementStatus FIRM
+  puts [format "pdn_finish: %s tap on the %s edge at (%.2f, %.2f) on TopMetal2, %.1f um wide" \
+    $name $edge [expr {$x / double($dbu)}] [expr {($edge eq "north" ? $y1 : $y0) / double($dbu)}] \
+    [expr {$tap_w / double($dbu)}]]
+}
+
+# Check that each rail holds together
+foreach name {VDD VSS} {
+  check_power_grid -net $name
+}
