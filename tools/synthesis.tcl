@@ -66,7 +66,12 @@ if {[llength $clock_cells]} {
   set_dont_touch $clock_cells
 }
 
-synthesize
+# Keep the inner stages as hints for the equivalence check
+# The folder is cleared first, so that no stage of an earlier run stays
+# among the hints. The stages leave the netlist as it is.
+set stages $reports.stages
+file delete -force $stages
+synthesize -stages $stages
 report_results > $reports.results.txt
 report_cell_usage > $reports.cells.txt
 report_checks -path_count 20 > $reports.paths.txt
