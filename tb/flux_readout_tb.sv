@@ -188,7 +188,6 @@ module flux_readout_tb;
   event_entry_t event_expected[4][$];
 
   // output statistics
-  int     flux_good      [4];
   int     flux_lane_good [4];
   int     flux_seen      [4];
   int     figure_periods;
@@ -591,7 +590,6 @@ module flux_readout_tb;
                            p, channel, data, entry.channel, entry.data));
           end else begin
             if (entry.index < figure_periods) flux_lane_good[p] += 2;
-            flux_good[p]++;
           end
         end
       end
@@ -797,10 +795,6 @@ module flux_readout_tb;
     apb_pwrite  = 1'b0;
     apb_edge_time = $realtime;
   endtask
-
-  function automatic bit core_address(logic [15:0] address);
-    return address >= 16'h0010;
-  endfunction
 
   // register effect of a completed write
   function automatic void shadow_write(logic [15:0] address, logic [31:0] value);
@@ -1444,6 +1438,10 @@ module flux_readout_tb;
     wait_beat(0, 1, 2000);
     random_traffic(30);
 
+    // hold ramp_start off, since an edge next to a release has no defined count
+    ramp_auto = 1'b0;
+    ramp_pending = 1'b0;
+
     // core reset alone
     note("reset_length: core_rst_n alone");
     reg_write(ADDR_SCRATCH, 32'h0BAD_CAFE);
@@ -1470,11 +1468,12 @@ module flux_readout_tb;
 
     // a reset in each cycle of a transfer between the clocks
     for (int kind = 0; kind < 3; kind++) begin
-      bit core, apb;
+      bit    core, apb;
+      string which;
       core = kind != 1;
       apb = kind != 0;
-      note($sformatf("reset_length: sweep of %s over a transfer",
-                     kind == 0 ? "core_rst_n" : kind == 1 ? "presetn" : "both resets"));
+      which = core && apb ? "both resets" : core ? "core_rst_n" : "presetn";
+      note($sformatf("reset_length: sweep of %s over a transfer", which));
       for (int step = 0; step < (kind == 0 ? 40 : 16); step++) begin
         bit error, aborted, write;
         write = step % 2 == 1;
@@ -1519,6 +1518,7 @@ module flux_readout_tb;
     ready_mode = READY_HIGH;
     check_reset_values("after the sweeps");
     configure_all(ramp_quanta, 300, 1'b0, 1, sets);
+    ramp_auto = 1'b1;
     wait_release_accept();
     stream_start_all(3);
     wait_beat(0, 1, 400);
@@ -2012,7 +2012,6 @@ module flux_readout_tb;
       tag[p] = 0;
       complete[p] = 1'b0;
       period_index[p] = 0;
-      flux_good[p] = 0;
       flux_lane_good[p] = 0;
       flux_seen[p] = 0;
       for (int n = 0; n < 64; n++) begin
