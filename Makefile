@@ -2,7 +2,8 @@
 
 include tools/flow.mk
 
-.PHONY: all synth-partition floorplan-partition place-partition congestion-partition views-partition FORCE
+.PHONY: all synth-partition floorplan-partition place-partition congestion-partition route-partition gds-partition \
+	views-partition FORCE
 all: place-partition
 
 # Keep a digest of a stage's inputs
@@ -38,18 +39,35 @@ $(eval $(call digest,$(PARTITION)/synth/inputs.sha,designs/flux_partition.json $
 $(eval $(call digest,$(PARTITION)/synth/flow_inputs.sha,$(PARTITION_CONFIG) tools/flow.mk,$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/floorplan/inputs.sha,$(PARTITION_CONFIG) $(PARTITION_SDC) \
 	$(addprefix $(PARTITION_FLOW)/,tracks.tcl fastroute.tcl scan_swap.tcl io.tcl floorplan.tcl pdn.tcl),$(VERSIONS)))
-$(eval $(call digest,$(PARTITION)/place/inputs.sha,$(PARTITION_CONFIG) $(PARTITION_FLOW)/fastroute.tcl,$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/place/inputs.sha,$(PARTITION_FLOW)/place.mk \
+	$(addprefix $(PARTITION_FLOW)/,fastroute.tcl scan_stitch.tcl spares.tcl),$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/def_inputs.sha,$(PARTITION_FLOW)/write_def.tcl $(PARTITION_FLOW)/picture.tcl,$(VERSIONS)))
-$(eval $(call digest,$(PARTITION)/place/timing_inputs.sha,$(PARTITION_SDC) $(PARTITION_FLOW)/timing.tcl $(PARTITION_FLOW)/corner.tcl,$(VERSIONS)))
-$(eval $(call digest,$(PARTITION)/place/cells_inputs.sha,$(PARTITION_FLOW)/cells.tcl,$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/timing_inputs.sha,$(PARTITION_SDC) $(PARTITION_FLOW)/timing.tcl $(PARTITION_FLOW)/corner.tcl,$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/cells_inputs.sha,$(PARTITION_FLOW)/cells.tcl,$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/checks_inputs.sha,$(PARTITION_FLOW)/check_route.tcl,$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/place/congestion_inputs.sha,$(PARTITION_SDC) \
 	$(addprefix $(PARTITION_FLOW)/,congestion.tcl fastroute.tcl corner.tcl),$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/cts/inputs.sha,$(PARTITION_FLOW)/cts.mk $(PARTITION_SDC) tools/flow.mk \
+	$(addprefix $(PARTITION_FLOW)/,cts_macros.tcl macro_clocks.tcl post_cts.tcl),$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/grt/inputs.sha,$(PARTITION_FLOW)/route.mk $(PARTITION_SDC) \
+	$(addprefix $(PARTITION_FLOW)/,fastroute.tcl pre_global_route.tcl post_global_route.tcl),$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/route/inputs.sha,$(PARTITION_FLOW)/route.mk $(PARTITION_FLOW)/pre_detail_route.tcl tools/flow.mk,$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/final/inputs.sha,$(PARTITION_FLOW)/finish.mk $(PARTITION_FLOW)/fill.json,$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/final/fill_inputs.sha,$(PARTITION_FLOW)/fill_gds.py,$(VERSIONS) $(shell klayout -v)))
+$(eval $(call digest,$(PARTITION)/final/picture_inputs.sha,$(PARTITION_FLOW)/picture_gds.py,$(shell klayout -v)))
+$(eval $(call digest,$(PARTITION)/final/density_inputs.sha,$(PARTITION_FLOW)/density.sh,$(shell klayout -v)))
 $(eval $(call digest,$(PARTITION)/views/inputs.sha,$(PARTITION_SDC) $(PARTITION_FLOW)/views.tcl $(PARTITION_FLOW)/corner.tcl,$(VERSIONS)))
 
 synth-partition: $(PARTITION)/synth/flux_partition.odb
 floorplan-partition: $(PARTITION)/floorplan/flux_partition.def
 place-partition: $(PARTITION)/place/flux_partition.def $(PARTITION)/place/timing.txt $(PARTITION)/place/cells.txt
 congestion-partition: $(PARTITION)/place/congestion.txt
+route-partition: $(PARTITION)/route/flux_partition.odb $(PARTITION)/route/cells.txt $(PARTITION)/route/checks.txt \
+	$(PARTITION)/route/timing.func.slow.txt $(PARTITION)/route/timing.func.fast.txt
+gds-partition: $(PARTITION)/final/flux_partition.gds $(PARTITION)/final/flux_partition.def $(PARTITION)/final/checks.txt \
+	$(PARTITION)/final/flux_partition.png \
+	$(PARTITION)/final/density.txt $(addprefix $(PARTITION)/final/timing.,$(addsuffix .txt,func.slow func.typ func.fast \
+	mbist.slow scan_shift.slow scan_shift.fast))
 views-partition: $(PARTITION)/views/flux_partition.lef
 
 # Synthesize with the layout's constraints
@@ -81,25 +99,70 @@ $(PARTITION)/floorplan/flux_partition.odb: $(PARTITION)/synth/flux_partition.odb
 # Global and detailed placement
 $(PARTITION)/place/flux_partition.odb: $(PARTITION)/floorplan/flux_partition.odb $(PARTITION)/place/inputs.sha
 	@echo "flow: placement"
-	$(call orfs,$(PARTITION_CONFIG),$(PARTITION_ORFS),do-place) > $(PARTITION)/place/orfs.log 2>&1 \
+	$(call orfs,$(PARTITION_CONFIG),$(PARTITION_ORFS),do-place $(PARTITION_ROUTER)) > $(PARTITION)/place/orfs.log 2>&1 \
 	  || { tail -n 30 $(PARTITION)/place/orfs.log; false; }
+	cp $(PARTITION_RESULTS)/scan_chains.txt $(@D)/scan_chains.txt
 	cp $(PARTITION_RESULTS)/3_place.odb $@
 
+# Clock tree, memory clocks and repair against the tree
+$(PARTITION)/cts/flux_partition.odb: $(PARTITION)/place/flux_partition.odb $(PARTITION)/cts/inputs.sha
+	@echo "flow: clock tree"
+	cp $< $(PARTITION_RESULTS)/3_place.odb
+	$(call orfs,$(PARTITION_CONFIG),$(PARTITION_ORFS),do-cts $(PARTITION_ROUTER)) > $(@D)/orfs.log 2>&1 \
+	  || { tail -n 30 $(@D)/orfs.log; false; }
+	@grep -h "^macro clocks:" $(@D)/orfs.log
+	cp $(PARTITION_RESULTS)/4_cts.odb $@
+
+# Global route with repair and antenna diodes
+$(PARTITION)/grt/flux_partition.odb: $(PARTITION)/cts/flux_partition.odb $(PARTITION)/grt/inputs.sha
+	@echo "flow: global route"
+	cp $< $(PARTITION_RESULTS)/4_cts.odb
+	$(call orfs,$(PARTITION_CONFIG),$(PARTITION_ORFS),do-grt $(PARTITION_ROUTER)) > $(@D)/orfs.log 2>&1 \
+	  || { tail -n 30 $(@D)/orfs.log; false; }
+	cp $(PARTITION_RESULTS)/5_1_grt.odb $@
+
+# Decap, detailed route with antenna repair, and fill cells
+$(PARTITION)/route/flux_partition.odb: $(PARTITION)/grt/flux_partition.odb $(PARTITION)/route/inputs.sha
+	@echo "flow: detailed route"
+	cp $< $(PARTITION_RESULTS)/5_1_grt.odb
+	$(call orfs,$(PARTITION_CONFIG),$(PARTITION_ORFS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(PARTITION_ROUTER),$(ROUTE_THREADS)) \
+	  > $(@D)/orfs.log 2>&1 || { tail -n 30 $(@D)/orfs.log; false; }
+	@grep -h "^decap:" $(@D)/orfs.log
+	cp $(PARTITION_RESULTS)/5_route.odb $@
+
 # Write a stage's database as DEF, with a picture of it
+# The routed layout is drawn from its GDS instead, small and with its signal
+# metals.
 $(PARTITION)/%/flux_partition.def: $(PARTITION)/%/flux_partition.odb $(PARTITION)/def_inputs.sha
 	@echo "flow: DEF and picture of $*"
 	$(call route_script,$(PARTITION_FLOW)/write_def.tcl,$(PARTITION)/$*/write_def.log,DATABASE=$< DEF=$@)
-	$(call picture,$@,$(PARTITION)/$*/flux_partition.png,$(PARTITION)/$*/picture.log)
+	$(if $(filter final,$*),,$(call picture,$@,$(PARTITION)/$*/flux_partition.png,$(PARTITION)/$*/picture.log))
 
 # Report placed timing at the slow corner
-$(PARTITION)/place/timing.txt: $(PARTITION)/place/flux_partition.odb $(PARTITION)/place/timing_inputs.sha
+$(PARTITION)/place/timing.txt: $(PARTITION)/place/flux_partition.odb $(PARTITION)/timing_inputs.sha
 	@echo "flow: placed timing"
 	$(call route_script,$(PARTITION_FLOW)/timing.tcl,$(PARTITION)/place/timing.log,DATABASE=$< REPORT=$@ CORNER=slow)
 	@grep -E "^(worst|total|hold)" $@
 
-# Count the placed cells
-$(PARTITION)/place/cells.txt: $(PARTITION)/place/flux_partition.odb $(PARTITION)/place/cells_inputs.sha
-	$(call route_script,$(PARTITION_FLOW)/cells.tcl,$(PARTITION)/place/cells.log,DATABASE=$< REPORT=$@)
+# Report routed timing of one mode at one corner, as timing.MODE.CORNER.txt
+define routed_timing
+$(PARTITION)/$(1)/timing.%.txt: $(PARTITION)/$(1)/flux_partition.odb $(PARTITION)/timing_inputs.sha
+	@echo "flow: timing of $$(basename $$*) at $$(subst .,,$$(suffix $$*)), $(1)"
+	$$(call route_script,$(PARTITION_FLOW)/timing.tcl,$$(@:.txt=.log),DATABASE=$$< REPORT=$$@ \
+	  MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) PARASITICS=extracted)
+	@grep -E "^(worst|total|hold)" $$@
+endef
+$(foreach stage,route final,$(eval $(call routed_timing,$(stage))))
+
+# Count the cells of a stage
+$(PARTITION)/%/cells.txt: $(PARTITION)/%/flux_partition.odb $(PARTITION)/cells_inputs.sha
+	$(call route_script,$(PARTITION_FLOW)/cells.tcl,$(PARTITION)/$*/cells.log,DATABASE=$< REPORT=$@)
+	@cat $@
+
+# Check the wires, antennas and placement of a routed stage
+$(PARTITION)/%/checks.txt: $(PARTITION)/%/flux_partition.odb $(PARTITION)/checks_inputs.sha
+	@echo "flow: routing checks of $*"
+	$(call route_script,$(PARTITION_FLOW)/check_route.tcl,$(PARTITION)/$*/checks.log,DATABASE=$< REPORT=$@)
 	@cat $@
 
 # Route the placement globally to see its congestion
@@ -109,8 +172,35 @@ $(PARTITION)/place/congestion.txt: $(PARTITION)/place/flux_partition.odb $(PARTI
 	  CORNER=slow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5)
 	@grep -h "GRT-9010\|GRT-9011" $(PARTITION)/place/congestion.log; cat $@
 
-# Abstract and timing views of the placed partition, one corner a session
-$(PARTITION)/views/flux_partition.lef: $(PARTITION)/place/flux_partition.odb $(PARTITION)/views/inputs.sha
+# Metal fill, final database and merged GDS
+# The platform sets its own fill rules over those of the settings, so the
+# partition's rules file is given on the command line.
+$(PARTITION)/final/flux_partition.odb: $(PARTITION)/route/flux_partition.odb $(PARTITION)/final/inputs.sha
+	@echo "flow: metal fill and GDS"
+	cp $< $(PARTITION_RESULTS)/5_route.odb
+	$(call orfs,$(PARTITION_CONFIG),$(PARTITION_ORFS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	  FILL_CONFIG=$(PARTITION_FLOW)/fill.json) > $(@D)/orfs.log 2>&1 || { tail -n 30 $(@D)/orfs.log; false; }
+	cp $(PARTITION_RESULTS)/6_final.gds $(@D)/merged.gds
+	cp $(PARTITION_RESULTS)/6_final.odb $@
+
+# Add the fill that the database leaves out
+$(PARTITION)/final/flux_partition.gds: $(PARTITION)/final/flux_partition.odb $(PARTITION)/final/fill_inputs.sha
+	@echo "flow: GDS fill"
+	python3 $(PARTITION_FLOW)/fill_gds.py $(@D)/merged.gds $@.new > $(@D)/fill.log 2>&1 || { tail -n 20 $(@D)/fill.log; false; }
+	mv $@.new $@
+
+# Draw the finished layout
+$(PARTITION)/final/flux_partition.png: $(PARTITION)/final/flux_partition.gds $(PARTITION)/final/picture_inputs.sha
+	python3 $(PARTITION_FLOW)/picture_gds.py $< $@ > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; false; }
+
+# Run the kit's density rules on the filled GDS
+$(PARTITION)/final/density.txt: $(PARTITION)/final/flux_partition.gds $(PARTITION)/final/density_inputs.sha
+	@echo "flow: density rules"
+	$(PARTITION_FLOW)/density.sh $< $(@D)/density $@ > $(@D)/density.log 2>&1 || { tail -n 20 $@; false; }
+	@cat $@
+
+# Abstract and timing views of the routed partition, one corner a session
+$(PARTITION)/views/flux_partition.lef: $(PARTITION)/final/flux_partition.odb $(PARTITION)/views/inputs.sha
 	@echo "flow: views"
 	$(foreach corner,slow typ fast,$(call route_script,$(PARTITION_FLOW)/views.tcl,$(@D)/$(corner).log,DATABASE=$< VIEWS=$(@D) CORNER=$(corner)) &&) true
 
@@ -121,3 +211,4 @@ FORCE:
 
 # Landing checks
 include scripts/checks.mk
+include tools/equivalence.mk

@@ -19,5 +19,7 @@ source constraints/flux_partition_interface.sdc
 # The layout then sees the shift paths at the mission clock, so they get hold
 # repair and scan_en gets a buffer tree. The sign-off modes hold it by case
 # analysis. It reaches every flop, so its tree gets most of the cycle.
+# test_mode stays free too, so the reset tree is timed both from the
+# synchronizer and from the pin that test mode passes through.
 set_input_delay {*}$outside -max 2.0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]

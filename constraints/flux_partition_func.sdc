@@ -13,6 +13,11 @@ set_timing_derate -late 1.05 -net_delay
 # Scan shift is off whenever the readout runs.
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold test mode off
+# The reset synchronizer is bypassed only in test mode, so in operation the
+# reset tree starts from its last stage.
+set_case_analysis 0 [get_ports test_mode]
+
 # Give the idle chains the budget of a data pin
 # Outside shift no flop selects its scan input, and each scan output is a flop
 # like any other output.

@@ -19,6 +19,10 @@ set_case_analysis 0 [get_ports scan_en]
 # mode times bist_enable itself as it rises and falls.
 set_case_analysis 1 [get_ports bist_enable]
 
+# Hold test mode off
+# MBIST runs with the reset synchronizer in use.
+set_case_analysis 0 [get_ports test_mode]
+
 # Give the idle chains the budget of a data pin
 # Outside shift no flop selects its scan input, and each scan output is a flop
 # like any other output.

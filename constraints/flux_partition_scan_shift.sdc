@@ -14,6 +14,11 @@ set_timing_derate -late 1.05 -net_delay
 # pin at the shift rate.
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold test mode on
+# Shift runs in test mode, where the tester drives the reset past the
+# synchronizer.
+set_case_analysis 1 [get_ports test_mode]
+
 # Budget the chains at half the shift period
 # A chain leaves the partition for the top's next segment or its scan pins,
 # which are strobed by the tester, so the top's wire gets half of the 40 ns.

@@ -1,58 +1,67 @@
 Physical design of the partition
 ================================
 
-``flux_partition`` is laid out as a hard block of 1670 x 1190 um with all of
-its pins on the north edge, which faces the spine of the top. It holds the
-seven memories of one partition, about 49,000 placed cells, and a power grid
-on Metal5 and TopMetal1 whose TopMetal1 straps are the block's supply pins.
-Signals use Metal2 to Metal5. The top places four copies, R0 in the south
-row and MX in the north row.
+``flux_partition`` is laid out as a hard block of 1815.36 x 1292.76 um with
+all of its pins on the north edge, which faces the spine of the top. It
+holds the seven memories of one partition, about 53,000 placed cells, and a
+power grid on Metal5 and TopMetal1 whose TopMetal1 straps are the block's
+supply pins. Signals use Metal2 to Metal5. The top places four copies, R0 in
+the south row and MX in the north row.
 
 Size
 ----
 
-The size comes from a trial synthesis of the complete partition RTL at the
-slow corner, with every flop counted as its scan twin.
+The outline is sized from the synthesis of the current RTL at the slow
+corner. Utilization is read as sign-off reads it: the standard cells, with
+every flop counted as its scan twin, plus the memories, over the core area.
+The partition starts at 62 % in that reading.
 
-.. list-table:: Trial synthesis
+.. list-table:: Synthesis behind the outline
    :header-rows: 1
 
    * - Figure
-     - First complete RTL
-     - RTL at the latest layout
+     - Value
    * - cells, memories included
-     - 46,476
-     - 43,579
-   * - cells without buffers and tie cells
-     - 44,816
-     - 42,195
+     - 44,771
    * - flops
-     - 6,056
-     - 5,873
-   * - cell area as synthesized
-     - 692,802 um2
-     - 656,899 um2
-   * - cell area with scan flops
-     - 781,265 um2
-     - 742,741 um2
+     - 5,875
+   * - standard-cell area as synthesized
+     - 660,504 um2
+   * - standard-cell area with scan flops
+     - 745,781 um2
    * - memory area (five 2P, two 1P)
      - 667,694 um2
-     - 667,694 um2
+   * - core needed at 62 %
+     - 2,279,799 um2
 
-Utilization counts the cells over the core area that the memories leave
-free. At the starting utilization of 62 % the first trial needs a core of
-667,694 + 781,265 / 0.62 = 1,927,800 um2. The die of the top is two
-partitions wide with a channel of 40 um and two partitions tall with a spine
-of 220 um, and it is to stay at 1.3 : 1. With a margin of 10 um round the
-core, that ties the core width to its height as ``Wc = 1.3 Hc + 129 um``,
-and the area then gives a core of 1650 x 1170 um and a die of
-1670 x 1190 um. The top's die comes out at 3380 x 2600 um. The widest row
-of memories (history, channel and state) takes 1587 um of the 1650.
+Each flop grows by 14.52 um2 as it becomes an ``sg13g2_sdfrbpq`` of the same
+drive. The top's die is two partitions wide with the halos (2 x 20.16 um), a
+channel of 36.48 um and margins (2 x 10.08 um), and two partitions tall with
+the halos (2 x 22.68 um), a spine of 219.24 um and margins (2 x 11.34 um),
+which the top-level floorplan document gives. For that die to stay at
+1.3 : 1, the partition's width ``W`` and height ``H`` must satisfy
+``2 W + 96.96 = 1.3 (2 H + 287.28)``. With a margin of 10.08 um (x) and
+11.34 um (y) round the core, the area then gives a core of 3,740 sites by
+336 rows.
 
-The RTL has shrunk a little since the first trial, so the same core now
-starts at 59.0 %, and placement with its port and repair buffers brings it
-to 61.9 %. Note that the stock flow reports utilization with the memories
-counted as cells (72 % here), which is not the figure used above.
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 1815.36 x 1292.76 um
+   * - core
+     - (10.08, 11.34) to (1805.28, 1281.42), 1795.20 x 1270.08 um
+   * - starting utilization
+     - 62.0 % (netlist), 62.5 % on the placed DEF with the spares
+   * - top's die from this abstract
+     - 3727.68 x 2872.80 um, 1.30 : 1
+
+The earlier outline of 1670 x 1190 um counted the cells over the core area
+that the memories leave free, which reads 73.4 % in the sign-off sense.
+The floorplan check (``scripts/check_floorplan.py``) holds the reading
+above to 62 % +- 3.
 
 Floorplan
 ---------
@@ -68,15 +77,17 @@ From north to south the partition holds these rows.
    north, with the repeater channel between them.
 4. Back to back with them, the I-sum memories of lane 0 (west) and lane 1
    (east), their pins facing south, with the channel between them.
-5. The CORDIC band, 430 um tall: both lanes' phase and flux CORDICs, the
-   ramp reference, the products and the accumulators. Its height follows
-   from the trial's unit areas (about 480,000 um2 here against 306,000 um2
-   in the north band) at equal utilization.
+5. The CORDIC band, 490 um tall: both lanes' phase and flux CORDICs, the
+   ramp reference, the products and the accumulators.
 6. The Q-sum memories of both lanes on the south edge, their pins facing
    north.
 
-Each lane's I-sum and Q-sum memories share a column and face that lane's
-accumulators across the CORDIC band.
+The CORDIC band is sized so that both bands start at the same utilization,
+from the unit areas of a hierarchical synthesis (about 480,000 um2 in the
+CORDIC band against 306,000 um2 in the north band, whose area loses the
+template memory). Of the 855 um of core height that the memory rows leave,
+the band takes 490 um. Each lane's I-sum and Q-sum memories share a column
+and face that lane's accumulators across the band.
 
 .. list-table:: Memories (lower-left corners in um)
    :header-rows: 1
@@ -88,23 +99,23 @@ accumulators across the CORDIC band.
    * - ``u_trigger_fit.u_template.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - R0
-     - (875.04, 1060.58)
+     - (1020.48, 1162.64)
    * - ``u_trigger_fit.u_history.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - MX
-     - (10.08, 719.28)
+     - (10.08, 779.28)
    * - ``u_flux_unwrap.u_state.u_macro``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - MX
-     - (894.72, 719.28)
+     - (894.72, 779.28)
    * - ``u_ramp_accumulator_0.u_sums_i.u_macro``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - R0
-     - (91.68, 578.31)
+     - (91.68, 638.31)
    * - ``lane_1.u_ramp_accumulator.u_sums_i.u_macro``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - R0
-     - (894.72, 578.31)
+     - (894.72, 638.31)
    * - ``u_ramp_accumulator_0.u_sums_q.u_macro``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - MX
@@ -119,12 +130,11 @@ places it from the core's own corners, so a new core size moves them with
 it. The channel between the two middle rows is 99.84 um wide (x = 794.88 to
 894.72 um). It carries the samples south and the flux phases north, because
 the memories block Metal1 to Metal4, and a soft placement blockage keeps
-logic out of it while repair buffers may still stand there. Every wire
-between the two bands passes either this channel or the 62 um strip east of
-the memories, so the channel is where global routing is tightest. A second
-soft blockage covers the pocket west of the lane 0 I-sum memory, which the
-history memory closes to the north: logic of the north band placed there
-would route round the history memory.
+logic out of it while repair buffers may still stand there. The wider core
+leaves a strip of 205 um east of the middle rows, which is the second way
+between the bands. A second soft blockage covers the pocket west of the
+lane 0 I-sum memory, which the history memory closes to the north: logic of
+the north band placed there would route round the history memory.
 
 Hard blockages keep cells 10 um off each memory's pin edge and 3 um off its
 other edges.
@@ -134,11 +144,11 @@ Pins
 
 All 289 signal pins are on Metal4 at the north edge, 2.4 um apart, with
 12 um between interfaces. ``core_clk`` stands at the centre of the edge
-(x = 835.2 um) and ``core_rst_n`` next to it, since both fan out to every
-flop. West of the clock follow the sample stream, right above the channel,
-then the flux words, the configuration requests and answers, the events, the
-MBIST broadcast and fail flags, and the scan and test pins, which end at
-x = 50.4 um. No pin stands over the template memory.
+(x = 907.68 um) and ``core_rst_n`` next to it. West of the clock follow the
+sample stream, right above the channel, then the flux words, the
+configuration requests and answers, the events, the MBIST broadcast and
+fail flags, and the scan and test pins, which end at x = 122.88 um. No pin
+stands over the template memory.
 
 Power grid
 ----------
@@ -157,10 +167,102 @@ Scan
 ----
 
 After the floorplan every ``sg13g2_dfrbpq`` flop is replaced by its
-``sg13g2_sdfrbpq`` twin of the same drive. Its ``SCE`` joins ``scan_en`` and
-its ``SCD`` takes the flop's own output, so the function stays unchanged
-until the chains are stitched by location after a first global placement.
-``scan_in`` and ``scan_out`` stay unconnected in the RTL until then.
+``sg13g2_sdfrbpq`` twin of the same drive, with ``SCE`` on ``scan_en``. After
+global placement the 5,875 flops are stitched into four chains by location,
+from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Region
+   * - 0
+     - 1,468
+     - westmost quarter of the flops
+   * - 1, 2, 3
+     - 1,469 each
+     - the next quarters, eastwards
+
+Each chain takes the flops of one strip of equal count. It runs south
+through the west half of its strip and back north through the east half,
+in bands of 20 um that turn at each end, so both ends lie near the pin
+edge. A ``sg13g2_buf_2`` takes each ``scan_in`` to the first flop, and
+another drives each ``scan_out`` from the last flop. No
+chain ends on the first stage of a synchronizer (``stage_1`` of
+``reset_sync``), since its output may be metastable in capture. Placement
+repair gives ``scan_en`` a buffer tree with a fanout of 8 at most.
+
+The chain order is written to ``build/flux_partition/place/scan_chains.txt``
+for the scan-shift simulation, one line per flop: the chain, the position
+from ``scan_in`` (0 first) and the flop's instance name as in the netlist.
+
+Spares
+------
+
+Spare cells are added after global placement, in 104 clusters of eleven
+(``nand2``, ``nor2``, ``inv``, ``buf``, ``and2``, ``or2``, ``xor2``,
+``mux2``, ``a21oi``, ``o21ai`` and one ``sg13g2_sdfrbpq_1``) with a tie-low
+and a tie-high cell that hold every input. They are 1,144 cells, 2.2 % of
+the placed instances. The clusters are chosen by a greedy cover of the core,
+so that every point of it lies within 150 um of a cluster, and they stand
+fixed on whole sites. The tightest points lie on the seam between the I-sum
+and the middle memory rows, 149 um from the rows on either side. The spare
+gates are kept as they are through repair. The spare flops stay free, so
+their clock pins are reached by the tree, with ``D``, ``SCD`` and ``SCE`` low
+and ``RESET_B`` high.
+
+Clock tree
+----------
+
+The tree is built with leaf clusters of 8 at most, which the kit's fanout
+limit needs, and a skew limit of 0.2 ns. The memories' clock pins are held
+off the tree while it is built. Each memory then hangs on a tap of its own
+tree (the gated tree of ``u_trigger_fit`` for the history and template
+memories) through one buffer placed beside the tap, chosen so that the
+memory is clocked about 0.3 ns ahead of the registers of its own wrapper,
+which take its read data. This gives the 5.3 ns read access that much more
+of the cycle.
+
+After the tree the constraints are read again with the tree in place, so the
+port budgets count from the mean clock arrival at the registers, and setup
+and hold are repaired. Hold is repaired at the fast corner with a margin of
+0.1 ns, which the memories' data pins need. Repair moves the registers
+behind the trigger unit's clock gate later, so the memories are hung again
+on the repaired tree before the design is legalized. Repair keeps 0.1 ns of
+setup, 20 % of each capacitance limit and 15 % of each slew limit in hand,
+because sign-off reads the slow corner with 1.12 times the extracted
+capacitance.
+
+.. list-table:: Finished tree, slow corner, extracted wires
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock arrival at the 5,979 registers, spares included
+     - 1.102 to 1.273 ns, mean 1.164 ns
+   * - lead of the memories over their read registers
+     - 0.29 to 0.34 ns
+
+Routing and fill
+----------------
+
+Global routing reserves 0.4, 0.3, 0.1 and 0.1 of Metal2 to Metal5 and ends
+with no overflow. Antennas are repaired on the global routes with a margin
+of 30 % under the ratios, and again after detailed routing.
+Before detailed routing, decap cells of at least 4 % of the standard-cell
+area are placed where the grid drops most, and after it the rows are filled
+with plain fill cells, since decap placed after routing breaks M1.b.
+
+Metal fill of Metal1 to TopMetal1 is added in the database. The GDS then
+gets the fill that the database does not hold: squares of 2 and 1 um on
+Metal1 to Metal3 in the gaps that the database's fill leaves, Activ fill in
+the outline's margin and the memories' halos, where no cell stands, and
+TopMetal2 fill over the whole block. TopMetal2 stays free in the database
+and the LEF abstract, because the top runs its supply straps over the
+partitions on that layer. The top must take the partition's TopMetal2 fill
+(layer 134, datatype 22) out of the merged GDS wherever it adds its own
+TopMetal2.
 
 Constraints
 -----------
@@ -176,13 +278,13 @@ setup and 0.05 ns of hold uncertainty and 5 % derates.
      - Case analysis
    * - ``func``
      - 6.666 ns
-     - ``scan_en`` = 0
+     - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``mbist``
      - 6.666 ns
-     - ``scan_en`` = 0, ``bist_enable`` = 1
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``bist_enable`` = 1
    * - ``scan_shift``
      - 40 ns
-     - ``scan_en`` = 1
+     - ``scan_en`` = 1, ``test_mode`` = 1
 
 Every input and output is registered at the pins, so the budgets give the
 top's wire most of the cycle. They count from the mean clock arrival at the
@@ -200,23 +302,56 @@ registers.
    * - ``scan_in``, ``scan_out``
      - 4.0 ns, and 20 ns in ``scan_shift``
 
-``core_rst_n`` gets less than a data pin, because its buffer tree reaches
-every flop of the partition, while the top's wire from its synchronizer to
-the pin beside the clock is short. The layout flow uses a fourth file, with
-``scan_en`` left free at 2.0 ns, so that the shift paths get hold repair
-and ``scan_en`` gets a buffer tree. ``test_mode`` drives nothing inside the
-partition and has no constraint.
+The reset enters through a synchronizer (``u_reset_sync``), so in ``func``
+and ``mbist`` the reset tree starts from its last stage. In test mode the
+synchronizer is bypassed and the tree starts from the pin. The layout flow
+uses a fourth file, with ``scan_en`` left free at 2.0 ns and ``test_mode``
+left free, so that the shift paths get hold repair, ``scan_en`` gets a
+buffer tree, and the reset tree is repaired from both of its sources.
+
+Views for the top
+-----------------
+
+The LEF abstract and the Liberty views at the slow, typical and fast corners
+are written from the routed database, each corner in a session of its own
+with only that corner's libraries, on extracted wires. They are written
+from the layout's constraints with no driving cells on the ports, because a
+driving cell on the clock port would enter every arc of the view. Those
+constraints leave ``scan_en`` and ``test_mode`` free, so the views keep the
+arcs of every mode, and the top's own case analysis selects among them.
 
 Building it
 -----------
 
-You build each stage with ``make synth-partition``,
-``make floorplan-partition`` and ``make place-partition``. Results land under
-``build/flux_partition/``: the database, DEF and picture of each stage, and
-``place/timing.txt`` and ``place/cells.txt`` with the placed timing at the
-slow corner and the cell count. ``make congestion-partition`` routes the
-placement globally and reports its congestion and timing, and
-``make views-partition`` writes the LEF abstract and the slow, typical and
-fast timing views of the placed block into ``build/flux_partition/views/``.
-A stage is redone only when the content of its inputs changes. The tools
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - Target
+     - Results under ``build/flux_partition/``
+   * - ``make synth-partition``
+     - ``synth/``: netlist and its reports
+   * - ``make floorplan-partition``
+     - ``floorplan/``: database, DEF and picture
+   * - ``make place-partition``
+     - ``place/``: database, DEF, picture, ``timing.txt``, ``cells.txt``
+       and ``scan_chains.txt``
+   * - ``make congestion-partition``
+     - ``place/congestion.txt``, a trial global route of the placement
+   * - ``make route-partition``
+     - ``cts/``, ``grt/`` and ``route/``: a database after each stage, and
+       for the routed one ``cells.txt``, ``checks.txt`` and
+       ``timing.func.slow.txt`` and ``timing.func.fast.txt``
+   * - ``make gds-partition``
+     - ``final/``: ``flux_partition.odb``, ``.def``, ``.gds`` and ``.png``,
+       ``checks.txt``, ``density.txt`` and ``timing.MODE.CORNER.txt``
+   * - ``make views-partition``
+     - ``views/``: ``flux_partition.lef`` and
+       ``flux_partition_{slow,typ,fast}.lib``
+
+A stage is redone only when the content of its inputs changes: its own
+settings file (``place.mk``, ``cts.mk``, ``route.mk`` or ``finish.mk``
+beside ``config.mk``), its scripts and the database of the stage before.
+``make place-partition`` takes about 15 s, and the stages up to the routed
+database about a minute more, on four threads (eight for detailed routing).
+The GDS fill and the density rules take about 8 and 6 minutes. The tools
 and their versions are listed in the tools folder's README.

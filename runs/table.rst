@@ -44,3 +44,27 @@ Runs
      - 724 edges over adjusted capacity, none without free tracks
      - not run
      - 779,602 (61.9 %)
+   * - partition, outline 1815 x 1293 um, reset synchronizer
+     - detailed placement
+     - +0.099
+     - 0.000
+     - -0.617 (ideal clocks)
+     - not run
+     - not run
+     - 783,795 (62.0 % with the memories)
+   * - partition, four chains and 104 spare clusters
+     - detailed placement
+     - +0.084
+     - 0.000
+     - -0.600 (ideal clocks)
+     - not run
+     - not run
+     - 805,162
+   * - partition, tree with early memory clocks, routes, fill
+     - GDS and views
+     - +0.443 (sign-off), +0.393 (router, with fill)
+     - 0.000
+     - +0.076 (sign-off, fast)
+     - 2 edges over adjusted capacity, none without free tracks
+     - 0 router markers, density clean
+     - 827,967 (65.6 % with the memories)

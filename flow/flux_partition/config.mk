@@ -31,8 +31,8 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_s
                          sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 
 # Floorplan
-export DIE_AREA = 0 0 1670 1190
-export CORE_AREA = 10 10 1660 1180
+export DIE_AREA = 0 0 1815.36 1292.76
+export CORE_AREA = 10.08 11.34 1805.28 1281.42
 export MAKE_TRACKS = flow/flux_partition/tracks.tcl
 export FASTROUTE_TCL = flow/flux_partition/fastroute.tcl
 export POST_FLOORPLAN_TCL = flow/flux_partition/scan_swap.tcl
@@ -43,11 +43,14 @@ export PDN_TCL = flow/flux_partition/pdn.tcl
 # Leave the macro halos to the floorplan's own blockages
 export MACRO_PLACE_HALO = 0 0
 
-# Placement
-export PLACE_DENSITY = 0.70
+# Pins and routing layers
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
-
-# Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Settings of the later stages
+include flow/flux_partition/place.mk
+include flow/flux_partition/cts.mk
+include flow/flux_partition/route.mk
+include flow/flux_partition/finish.mk

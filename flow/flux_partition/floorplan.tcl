@@ -63,7 +63,7 @@ set west_x [expr {$channel_x0 - [sites_up $dual_w]}]
 # Stack the rows from the south edge
 # SRAM pins lie on the bottom edge in R0, so MX turns them north. The band
 # between the two sum rows holds both lanes' CORDICs, products and sums.
-set cordic_band 430.0
+set cordic_band 490.0
 set back_to_back 4.0
 set q_y $core_y0
 set i_y [expr {$q_y + $dual_h + $cordic_band}]

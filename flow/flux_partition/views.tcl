@@ -3,12 +3,26 @@
 source flow/flux_partition/corner.tcl
 read_db $::env(DATABASE)
 
-# Read the functional constraints without the port drivers
-# A driving cell on the clock port would enter every arc of the view.
-set ::no_port_drivers 1
-read_sdc constraints/flux_partition_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# Extract the routed wires
+set spef $::env(VIEWS)/flux_partition_$corner.spef
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+# Read the layout's constraints against the tree, without the port drivers
+# A driving cell on the clock port would enter every arc of the view. The
+# layout's own file leaves scan_en and test_mode free, so the view keeps
+# the arcs of every mode and the top chooses by its own case analysis.
+set ::no_port_drivers 1
+set ::clock_tree_built 1
+read_sdc constraints/flux_partition_flow.sdc
+set_propagated_clock [all_clocks]
+
+# Read the wires again, since a load that the constraints set after them is
+# timed wrongly until then
+read_spef $spef
 
 # Leave the source latency to the top
 set_clock_latency -source 0 [all_clocks]
