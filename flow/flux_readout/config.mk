@@ -14,7 +14,7 @@ export SYNTH_NETLIST_FILES = $(root)/build/flux_readout/synth/flux_readout.v
 # Macros
 # PARTITION_VIEWS may point elsewhere for a trial with other views of the
 # partition, as long as the file names stay.
-PARTITION_VIEWS ?= $(root)/build/flux_partition/views
+export PARTITION_VIEWS ?= $(root)/build/flux_partition/views
 PARTITION_GDS ?= $(root)/build/flux_partition/final/flux_partition.gds
 sram := RM_IHPSG13_1P_256x64_c2_bm_bist
 sram_ref := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -46,8 +46,8 @@ site_w := 0.48
 row_h := 3.78
 margin_x := 10.08
 margin_y := 11.34
-channel_w := 36.48
-spine_h := 219.24
+channel_w := 39.84
+spine_h := 321.30
 export MACRO_PLACE_HALO = 20.16 22.68
 export RTLMP_ARGS = -halo_width 0 -halo_height 0
 
@@ -87,7 +87,32 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(here)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(here)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
 export SKIP_REPORT_METRICS = 0
+
+# Clock tree
+# The trunk from the clock pin to the partitions is built by script, and
+# the tree builder adds the register trees below its roots. Repair after
+# the tree runs in the hook, once the constraints are read against it.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(here)/cts_trunk.tcl
+export POST_CTS_TCL = $(here)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(here)/layout.sdc
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(here)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(here)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route and finish
+# Repair runs once more on the extracted wires after the first route.
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain
+# fill cells. Metal and active fill go into the GDS after the merge.
+export POST_DETAIL_ROUTE_TCL = $(here)/post_detail_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 0

@@ -89,21 +89,27 @@ if {$channel_w > 40.0} {
 if {$channel_w < 10.0 * $site_w} {
   error [format "floorplan: the channel is only %.2f um wide" $channel_w]
 }
-if {$spine_h < 200.0 || $spine_h > 240.0} {
-  error [format "floorplan: the spine is %.2f um tall, outside 200 to 240 um" $spine_h]
+if {$spine_h < 200.0 || $spine_h > 360.0} {
+  error [format "floorplan: the spine is %.2f um tall, outside 200 to 360 um" $spine_h]
 }
 
-# Place the memories along the top of the spine
-# Both stand R0 with their pins on the south edge, so the pins face the
-# spine's logic. A gap of five rows under the north row keeps the
-# partitions' pin edge open for wires.
+# Place the event FIFO at the top of the spine and the capture memory in
+# its middle
+# The FIFO stands R0 and the capture memory MX, so both turn their pins up,
+# to logic of their own. A gap of five rows between the FIFO and the north
+# row keeps the partitions' edge open for wires. The capture memory stands
+# where most of the spine's wires pass from west to east, so it leaves
+# them a passage on either side, along both rows of partitions.
 set sram_gap [expr {5 * $row_h}]
-set sram_y [snap [expr {$spine_y1 - $sram_gap - $sram_h}] $core_y0 $row_h down]
 set fifo_x [snap [expr {$east_x + $partition_w - $sram_w}] $core_x0 $site_w down]
-set capture_x [snap [expr {$channel_x0 - 2 * $halo_x - $sram_w}] $core_x0 $site_w down]
-foreach inst [list [lindex $event_fifo 0] [lindex $capture 0]] x [list $fifo_x $capture_x] {
-  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation R0 -exact
-  puts [format "floorplan: %s at (%.2f, %.2f) R0" [$inst getName] $x $sram_y]
+set fifo_y [snap [expr {$spine_y1 - $sram_gap - $sram_h}] $core_y0 $row_h down]
+set capture_x [snap [expr {$channel_x0 - 4 * $halo_x - $sram_w}] $core_x0 $site_w down]
+set capture_y [snap [expr {($spine_y0 + $spine_y1 - $sram_h) / 2.0}] $core_y0 $row_h down]
+set memories [list [list [lindex $event_fifo 0] $fifo_x $fifo_y R0] [list [lindex $capture 0] $capture_x $capture_y MX]]
+foreach memory $memories {
+  lassign $memory inst x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  puts [format "floorplan: %s at (%.2f, %.2f) %s" [$inst getName] $x $y $orient]
 }
 
 # Keep cells out of the channels and off the memories' edges
@@ -118,10 +124,45 @@ proc block_placement {block dbu x0 y0 x1 y1 {kind hard}} {
 }
 block_placement $block $dbu $channel_x0 $core_y0 $channel_x1 $spine_y0
 block_placement $block $dbu $channel_x0 $spine_y1 $channel_x1 $core_y1
+
+# Take the rows out of the channels
+# No cell stands there, and rows would bring supply rails, their via stacks
+# to TopMetal1 and fill cells, which take the tracks that the channel's
+# wires need and leave no room for active fill.
+set channel_site_x0 [expr {round($channel_x0 * $dbu)}]
+set channel_site_x1 [expr {round($channel_x1 * $dbu)}]
+set spine_dbu_y0 [expr {round($spine_y0 * $dbu)}]
+set spine_dbu_y1 [expr {round($spine_y1 * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $spine_dbu_y0 && [$box yMax] <= $spine_dbu_y1} continue
+  if {[$box xMax] <= $channel_site_x0 || [$box xMin] >= $channel_site_x1} continue
+  set site [$row getSite]
+  set pitch [$row getSpacing]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set count [$row getSiteCount]
+  set west [expr {max(0, ($channel_site_x0 - $x) / $pitch)}]
+  set east_start [expr {($channel_site_x1 - $x + $pitch - 1) / $pitch}]
+  odb::dbRow_destroy $row
+  if {$west > 0} {
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west $pitch
+  }
+  if {$east_start < $count} {
+    odb::dbRow_create $block ${name}_east $site [expr {$x + $east_start * $pitch}] $y $orient HORIZONTAL \
+      [expr {$count - $east_start}] $pitch
+  }
+  incr cut
+}
+puts "floorplan: $cut rows cut at the channels"
+
 set keepout 10.08
-foreach x [list $fifo_x $capture_x] {
-  block_placement $block $dbu [expr {$x - $keepout}] [expr {$sram_y - $keepout}] \
-    [expr {min($x + $sram_w + $keepout, $core_x1)}] [expr {$sram_y + $sram_h + $keepout}]
+foreach memory $memories {
+  lassign $memory inst x y
+  block_placement $block $dbu [expr {$x - $keepout}] [expr {$y - $keepout}] \
+    [expr {min($x + $sram_w + $keepout, $core_x1)}] [expr {$y + $sram_h + $keepout}]
 }
 
 # Keep logic off the rows round the partitions
@@ -148,7 +189,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $reset_flops]} {
   set middle_x [expr {($channel_x0 + $channel_x1) / 2.0}]
-  set middle_y [expr {($spine_y0 + $sram_y) / 2.0}]
+  set middle_y [expr {($spine_y0 + $fifo_y) / 2.0}]
   set region [odb::dbRegion_create $block reset_sync]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region \

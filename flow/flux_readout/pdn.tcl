@@ -1,5 +1,27 @@
 # Top power grid
 
+# Remove the stubs of rows that the row cut left in the channels' mouths
+# They would carry rails with no cell and via stacks in the way of the
+# channels' wires.
+set block [ord::get_db_block]
+set channel_x0 0
+set channel_x1 [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "flux_partition"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [[$block getDieArea] dx] / 2} {
+    set channel_x0 [expr {max($channel_x0, [$box xMax])}]
+  } else {
+    set channel_x1 [expr {min($channel_x1, [$box xMin])}]
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Join the supply pins
 # The memories' array supply VDDARRAY! runs on the core supply.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -18,7 +40,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # enough to land vias on the pins on one side and on the spine's
 # straps on the other. The pitch is the shortest that places both and keeps
 # TopMetal2 at two thirds of the area at most.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set spine_y0 0

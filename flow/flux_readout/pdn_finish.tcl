@@ -8,9 +8,10 @@ set tm2 [$tech findLayer TopMetal2]
 set tap_w [expr {round(10.0 * $dbu)}]
 set gap [expr {round(3.0 * $dbu)}]
 
-# Take the spine's TopMetal1 straps off the partitions
+# Take the spine's TopMetal1 straps off the partitions and the channels
 # TopMetal1 over a partition belongs to its own grid, and the straps that
-# miss its pins would otherwise cross it. Vias on the removed stretch go too.
+# miss its pins would otherwise cross it. The channels hold no rows, and
+# their wires need the tracks. Vias on the removed stretch go too.
 proc via_layers {box} {
   set via [$box getTechVia]
   if {$via eq "NULL"} {
@@ -19,20 +20,45 @@ proc via_layers {box} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 set tm1 [$tech findLayer TopMetal1]
-set trimmed 0
+set outlines {}
+set channel_x0 0
+set channel_x1 [$die xMax]
+set spine_y0 0
+set spine_y1 [$die yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "flux_partition"} continue
-  set outline [$inst getBBox]
+  set box [$inst getBBox]
+  lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$box xMin] < [$die dx] / 2} {
+    set channel_x0 [expr {max($channel_x0, [$box xMax])}]
+  } else {
+    set channel_x1 [expr {min($channel_x1, [$box xMin])}]
+  }
+  if {[$inst getOrient] eq "R0"} {
+    set spine_y0 [expr {max($spine_y0, [$box yMax])}]
+  } else {
+    set spine_y1 [expr {min($spine_y1, [$box yMin])}]
+  }
+}
+# The stretch reaches 30 um into the spine, where the channels' wires fan
+# out, and the rails there take their supply from the next straps.
+set mouth [expr {round(30.0 * $dbu)}]
+lappend outlines [list $channel_x0 [$die yMin] $channel_x1 [expr {$spine_y0 + $mouth}]] \
+  [list $channel_x0 [expr {$spine_y1 - $mouth}] $channel_x1 [$die yMax]]
+
+set trimmed 0
+foreach outline $outlines {
+  lassign $outline out_x0 out_y0 out_x1 out_y1
   foreach name {VDD VSS} {
     foreach wire [[$block findNet $name] getSWires] {
       set removed {}
       foreach box [$wire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $tm1} continue
-        if {[$box xMax] <= [$outline xMin] || [$box xMin] >= [$outline xMax]
-            || [$box yMax] <= [$outline yMin] || [$box yMin] >= [$outline yMax]} continue
+        if {[$box xMax] <= $out_x0 || [$box xMin] >= $out_x1
+            || [$box yMax] <= $out_y0 || [$box yMin] >= $out_y1} continue
         lappend removed [list [$box xMin] [$box xMax]]
         set shape [$box getWireShapeType]
-        set pieces [list [list [$box yMin] [$outline yMin]] [list [$outline yMax] [$box yMax]]]
+        set pieces [list [list [$box yMin] $out_y0] [list $out_y1 [$box yMax]]]
         set x0 [$box xMin]
         set x1 [$box xMax]
         odb::dbSBox_destroy $box
@@ -46,7 +72,7 @@ foreach inst [$block getInsts] {
       }
       foreach box [$wire getWires] {
         if {![$box isVia] || "TopMetal1" ni [via_layers $box]} continue
-        if {[$box yMax] <= [$outline yMin] || [$box yMin] >= [$outline yMax]} continue
+        if {[$box yMax] <= $out_y0 || [$box yMin] >= $out_y1} continue
         foreach span $removed {
           lassign $span x0 x1
           if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
@@ -58,7 +84,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "pdn_finish: $trimmed TopMetal1 straps taken off the partitions"
+puts "pdn_finish: $trimmed TopMetal1 straps taken off the partitions and channels"
 
 # Tap k stands at k sixths of the die width, VDD and VSS alternating
 # North: VDD at 1, 3 and 5, VSS at 2 and 4. South: the other way round.

@@ -1,6 +1,6 @@
 # Top build rules
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top check-floorplan-top
 
 TOP := build/flux_readout
 TOP_FLOW := flow/flux_readout
@@ -17,7 +17,12 @@ TOP_VERSIONS := $(or $(VERSIONS),$(tool_versions))
 TOP_VIEWS ?= build/flux_partition/views
 TOP_PARTITION_LEF := $(TOP_VIEWS)/flux_partition.lef
 TOP_PARTITION_LIBS := $(TOP_VIEWS)/flux_partition_slow.lib $(TOP_VIEWS)/flux_partition_fast.lib
-TOP_ORFS_VARIABLES = PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) SDC_FILE=$(abspath $(TOP_FLOW_SDC))
+TOP_PARTITION_GDS ?= build/flux_partition/final/flux_partition.gds
+TOP_ORFS_VARIABLES = PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) \
+  SDC_FILE=$(abspath $(TOP_FLOW_SDC))
+
+# Route with eight threads while the machine is nearly idle
+TOP_ROUTE_THREADS ?= $(shell awk '{ print ($$1 < 5 ? 8 : 4) }' /proc/loadavg)
 
 TOP_KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -27,14 +32,28 @@ $(eval $(call digest,$(TOP)/synth/inputs.sha,design.json $(TOP_RTL) $(TOP_SDC) $
 	$(TOP_PARTITION_LIBS) tools/synthesis.tcl tools/flow.mk,$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/floorplan/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_SDC) $(TOP_PARTITION_LEF) \
 	$(TOP_PARTITION_LIBS) $(addprefix $(TOP_FLOW)/,tracks.tcl scan_swap.tcl floorplan.tcl io.tcl pdn.tcl pdn_finish.tcl),$(TOP_VERSIONS)))
-$(eval $(call digest,$(TOP)/place/inputs.sha,$(TOP_CONFIG) $(TOP_FLOW)/place_repair.tcl,$(TOP_VERSIONS)))
+$(eval $(call digest,$(TOP)/place/inputs.sha,$(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,scan_stitch.tcl place_repair.tcl),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/def_inputs.sha,$(TOP_FLOW)/write_def.tcl,$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/place/timing_inputs.sha,$(TOP_SDC) $(TOP_PARTITION_LIBS) $(TOP_FLOW)/timing.tcl,$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/image_inputs.sha,$(TOP_PARTITION_LEF) $(TOP_FLOW)/image.tcl,$(TOP_VERSIONS)))
+$(eval $(call digest,$(TOP)/cts/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_SDC) $(TOP_PARTITION_LIBS) \
+	$(addprefix $(TOP_FLOW)/,cts_trunk.tcl clock_common.tcl clock_balance.tcl post_cts.tcl modes.tcl layout.sdc layout_scan_shift.sdc),$(TOP_VERSIONS)))
+$(eval $(call digest,$(TOP)/grt/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
+	$(addprefix $(TOP_FLOW)/,pre_global_route.tcl post_global_route.tcl modes.tcl wire_rc.tcl layout.sdc layout_scan_shift.sdc),$(TOP_VERSIONS)))
+$(eval $(call digest,$(TOP)/route/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
+	$(addprefix $(TOP_FLOW)/,post_detail_route.tcl modes.tcl layout.sdc layout_scan_shift.sdc),$(TOP_VERSIONS)))
+$(eval $(call digest,$(TOP)/final/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_PARTITION_LEF) $(TOP_PARTITION_GDS) \
+	$(addprefix $(TOP_FLOW)/,fill.py image.tcl),$(TOP_VERSIONS)))
+$(eval $(call digest,$(TOP)/timing_inputs.sha,$(TOP_SDC) $(TOP_PARTITION_LIBS) \
+	$(addprefix $(TOP_FLOW)/,stage_timing.tcl clock_report.tcl clock_common.tcl),$(TOP_VERSIONS)))
 
 synth-top: $(TOP)/synth/flux_readout.v
 floorplan-top: $(TOP)/floorplan/flux_readout.def
 place-top: $(TOP)/place/flux_readout.def $(TOP)/place/timing.txt $(TOP)/layout.png
+cts-top: $(TOP)/cts/flux_readout.odb $(TOP)/cts/clock.txt $(TOP)/cts/timing.txt
+grt-top: cts-top $(TOP)/grt/flux_readout.odb $(TOP)/grt/timing.txt
+route-top: grt-top $(TOP)/route/flux_readout.odb $(TOP)/route/timing.txt $(TOP)/route/clock.txt
+gds-top: route-top $(TOP)/final/flux_readout.gds $(TOP)/final/flux_readout.png
 
 # Synthesize with the partition as a macro
 # A netlist that comes out the same keeps its date, and the stamp records the
@@ -63,6 +82,8 @@ $(TOP)/place/flux_readout.odb: $(TOP)/floorplan/flux_readout.odb $(TOP)/place/in
 	@echo "flow: top placement"
 	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),do-place $(TOP_ORFS_VARIABLES)) \
 	  > $(@D)/orfs.log 2>&1 || { tail -n 30 $(@D)/orfs.log; false; }
+	@grep -h "^scan stitch:" $(@D)/orfs.log | tail -n 1
+	cp $(TOP_RESULTS)/scan_chains.txt $(@D)/scan_chains.txt
 	cp $(TOP_RESULTS)/3_place.odb $@
 
 # Write a stage's database as DEF
@@ -93,3 +114,88 @@ check-floorplan-top: $(TOP)/place/flux_readout.def
 	  --partition build/flux_partition/place/flux_partition.def --partition-config flow/flux_partition/config.mk \
 	  --lef $(TOP_KIT_LEFS) $(TOP_PARTITION_LEF) \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# Time a stage in each mode and corner, summary lines first
+# $(1) stage, $(2) database, $(3) parasitics
+top_timing = $(foreach mode,func scan_shift,$(foreach corner,slow fast,\
+	$(call route_script,$(TOP_FLOW)/stage_timing.tcl,$(TOP)/$(1)/timing_$(mode)_$(corner).log,DATABASE=$(2) \
+	  MODE=$(mode) CORNER=$(corner) PARASITICS=$(3) VIEWS=$(TOP_VIEWS) REPORT=$(TOP)/$(1)/timing_$(mode)_$(corner).txt) &&)) \
+	{ head -qn 1 $(TOP)/$(1)/timing_*_*.txt; tail -qn +2 $(TOP)/$(1)/timing_*_*.txt; } > $(TOP)/$(1)/timing.txt && \
+	head -qn 1 $(TOP)/$(1)/timing_*_*.txt
+
+# Clock tree, balanced against the partitions' own latency, and repair
+$(TOP)/cts/flux_readout.odb: $(TOP)/place/flux_readout.odb $(TOP)/cts/inputs.sha
+	@echo "flow: top clock tree"
+	cp $< $(TOP_RESULTS)/3_place.odb
+	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),do-cts $(TOP_ORFS_VARIABLES)) \
+	  > $(@D)/orfs.log 2>&1 || { tail -n 30 $(@D)/orfs.log; false; }
+	@grep -h "^cts trunk:\|^clock balance: [^t]" $(@D)/orfs.log
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP)/cts/clock.txt: $(TOP)/cts/flux_readout.odb $(TOP)/timing_inputs.sha
+	@echo "flow: top clock figures"
+	$(call route_script,$(TOP_FLOW)/clock_report.tcl,$(TOP)/cts/clock.log,DATABASE=$< REPORT=$@ VIEWS=$(TOP_VIEWS) \
+	  PARASITICS=placement)
+	@cat $@
+
+$(TOP)/cts/timing.txt: $(TOP)/cts/flux_readout.odb $(TOP)/timing_inputs.sha
+	@echo "flow: top timing behind the tree"
+	@$(call top_timing,cts,$<,placement)
+
+# Global route with antenna diodes at the partitions' edges, repair and
+# antenna repair
+$(TOP)/grt/flux_readout.odb: $(TOP)/cts/flux_readout.odb $(TOP)/grt/inputs.sha
+	@echo "flow: top global route"
+	cp $< $(TOP_RESULTS)/4_cts.odb
+	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),do-grt $(TOP_ORFS_VARIABLES)) \
+	  > $(@D)/orfs.log 2>&1 || { tail -n 30 $(@D)/orfs.log; false; }
+	@grep -h "^pre global route:\|GRT-0096\|GRT-0097\|Total\s*[0-9]\|ANT-" $(@D)/orfs.log | tail -n 8
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP)/grt/timing.txt: $(TOP)/grt/flux_readout.odb $(TOP)/timing_inputs.sha
+	@echo "flow: top timing on the global routes"
+	@$(call top_timing,grt,$<,global_routing)
+
+# Detailed route and fill cells
+$(TOP)/route/flux_readout.odb: $(TOP)/grt/flux_readout.odb $(TOP)/route/inputs.sha
+	@echo "flow: top detailed route on $(TOP_ROUTE_THREADS) threads"
+	cp $< $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  $(TOP_ORFS_VARIABLES) NUM_CORES=$(TOP_ROUTE_THREADS)) \
+	  > $(@D)/orfs.log 2>&1 || { tail -n 30 $(@D)/orfs.log; false; }
+	@grep -h "DRT-0199\|DRT-0198\|violations" $(@D)/orfs.log | tail -n 3
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP)/route/clock.txt: $(TOP)/route/flux_readout.odb $(TOP)/timing_inputs.sha
+	@echo "flow: top clock figures on extracted wires"
+	$(call route_script,$(TOP_FLOW)/clock_report.tcl,$(TOP)/route/clock.log,DATABASE=$< REPORT=$@ VIEWS=$(TOP_VIEWS) \
+	  PARASITICS=extraction)
+	@cat $@
+
+$(TOP)/route/timing.txt: $(TOP)/route/flux_readout.odb $(TOP)/timing_inputs.sha
+	@echo "flow: top timing on extracted wires"
+	@$(call top_timing,route,$<,extraction)
+
+# Final database, DEF and the GDS merged with the memories and partitions,
+# then metal and active fill
+$(TOP)/final/flux_readout.gds: $(TOP)/route/flux_readout.odb $(TOP)/final/inputs.sha
+	@echo "flow: top final database and GDS"
+	@test -f $(TOP_PARTITION_GDS) || { echo "no partition GDS at $(TOP_PARTITION_GDS)"; false; }
+	cp $< $(TOP_RESULTS)/5_route.odb
+	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),do-finish do-gds $(TOP_ORFS_VARIABLES)) \
+	  > $(@D)/orfs.log 2>&1 || { tail -n 30 $(@D)/orfs.log; false; }
+	cp $(TOP_RESULTS)/6_final.odb $(@D)/flux_readout.odb
+	cp $(TOP_RESULTS)/6_final.def $(@D)/flux_readout.def
+	cp $(TOP_RESULTS)/6_final.v $(@D)/flux_readout.v
+	klayout -b -r $(TOP_FLOW)/fill.py -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(@D)/filled.gds \
+	  -rd design=flux_readout > $(@D)/fill.log 2>&1 || { tail -n 20 $(@D)/fill.log; false; }
+	@grep -h "^fill:" $(@D)/fill.log
+	mv $(@D)/filled.gds $@
+
+# Draw the routed top
+$(TOP)/final/flux_readout.png: $(TOP)/final/flux_readout.gds $(TOP)/image_inputs.sha
+	@echo "flow: top routed picture"
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final/flux_readout.def IMAGE_PNG=$@ IMAGE_RESOLUTION=4.0 \
+	  IMAGE_LEFS="$(TOP_KIT_LEFS) $(TOP_PARTITION_LEF)" \
+	  openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP)/final/image.log 2>&1 \
+	  || { tail -n 20 $(TOP)/final/image.log; false; }

@@ -1,0 +1,120 @@
+# Metal and active fill of the top
+
+import pya
+
+FILL = 22
+
+# Layers as layer, datatype
+ACTIV = (1, 0)
+GATPOLY = (5, 0)
+CONT = (6, 0)
+NSD_BLOCK = (7, 21)
+PSD = (14, 0)
+TRANS = (26, 0)
+SALBLOCK = (28, 0)
+NWELL = (31, 0)
+NBULAY = (32, 0)
+METALS = [(8, 0), (10, 0), (30, 0), (50, 0), (67, 0)]
+
+# Tile, gap and clearance to other shapes, in um
+METAL_TILE = (3.0, 3.0, 1.2, 1.0)
+ACTIV_TILE = (3.4, 3.4, 1.6)
+GATPOLY_TILE = (5.0, 1.4, 3.6)
+
+# Blocks keep their own fill; the top fills round them at this distance
+BLOCK_CLEARANCE = 3.0
+
+layout = pya.Layout()
+layout.read(input)
+top = layout.cell(design)
+dbu = layout.dbu
+print(f"fill: read {input}, top cell {top.name}")
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer(pair):
+    return layout.layer(pair[0], pair[1])
+
+
+# Find the blocks and the cells placed in the top
+blocks = pya.Region()
+cells = pya.Region()
+block_cells = []
+for inst in top.each_inst():
+    name = inst.cell.name
+    if name == "flux_partition" or name.startswith("RM_IHPSG13"):
+        blocks.insert(inst.bbox())
+        block_cells.append(inst.cell_index)
+    else:
+        cells.insert(inst.bbox())
+blocks.merge()
+cells.merge()
+outline = pya.Region(top.bbox())
+area = outline.sized(-um(1.0)) - blocks.sized(um(BLOCK_CLEARANCE))
+print(f"fill: {len(block_cells)} blocks, free area {area.area() * dbu * dbu / 1e6:.3f} mm2")
+
+
+# Shapes of the top and its cells on one layer, blocks left out
+def shapes(pair):
+    iterator = pya.RecursiveShapeIterator(layout, top, layer(pair))
+    if block_cells:
+        iterator.unselect_cells(list(set(block_cells)))
+    return pya.Region(iterator).merged()
+
+
+# Tiles of one size on a grid over a region, each fully inside it
+# The region's own fill places cells of one tile, which are then flattened
+# into plain shapes, so the top holds no cells beyond those of the layout.
+def tiles(region, width, height, gap):
+    scratch = layout.create_cell("fill_scratch")
+    tile = layout.create_cell("fill_tile")
+    half = um(gap / 2.0)
+    tile.shapes(scratch_layer).insert(pya.Box(half, half, half + um(width), half + um(height)))
+    footprint = pya.Box(0, 0, um(width + gap), um(height + gap))
+    region.fill(scratch, tile.cell_index(), footprint, pya.Point(0, 0))
+    scratch.flatten(True)
+    placed = pya.Region(scratch.shapes(scratch_layer))
+    layout.delete_cell(scratch.cell_index())
+    if layout.cell("fill_tile") is not None:
+        layout.delete_cell(tile.cell_index())
+    return placed
+
+
+scratch_layer = layout.layer(255, 255)
+
+
+def add(pair, region, label):
+    top.shapes(layout.layer(pair[0], FILL)).insert(region)
+    print(f"fill: {label} {region.count()} tiles, {region.area() * dbu * dbu / 1e6:.4f} mm2")
+
+
+# Fill the metals clear of the top's own wires
+width, height, gap, clearance = METAL_TILE
+for index, pair in enumerate(METALS, start=1):
+    allowed = area - shapes(pair).sized(um(clearance))
+    add(pair, tiles(allowed, width, height, gap), f"Metal{index}")
+
+# Fill Activ outside every cell, clear of the devices' layers
+# A device layer may not lie over a cell, so active fill stands only where no
+# cell or row is.
+width, height, gap = ACTIV_TILE
+keepout = shapes(ACTIV).sized(um(0.42)) + shapes(GATPOLY).sized(um(1.1)) + shapes(CONT).sized(um(1.1)) \
+    + shapes(NWELL).sized(um(1.0)) + shapes(NBULAY).sized(um(1.0)) + shapes(TRANS).sized(um(1.0))
+device_area = area - cells.sized(um(1.0)) - keepout
+activ = tiles(device_area, width, height, gap)
+add(ACTIV, activ, "Activ")
+
+# Fill GatPoly in the same places, clear of the active fill too
+width, height, gap = GATPOLY_TILE
+keepout = shapes(ACTIV).sized(um(1.1)) + activ.sized(um(1.1)) + shapes(GATPOLY).sized(um(1.1)) \
+    + shapes(CONT).sized(um(1.1)) + shapes(PSD).sized(um(1.1)) + shapes(NSD_BLOCK).sized(um(1.1)) \
+    + shapes(SALBLOCK).sized(um(1.1)) + shapes(NWELL).sized(um(1.1)) + shapes(NBULAY).sized(um(1.1))
+gatpoly_area = area - cells.sized(um(1.1)) - keepout
+add(GATPOLY, tiles(gatpoly_area, width, height, gap), "GatPoly")
+
+layout.delete_layer(scratch_layer)
+layout.write(output, pya.SaveLayoutOptions())
+print(f"fill: wrote {output}")
