@@ -74,3 +74,9 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Synthesis restructures the CORDIC stage registers; the equivalence check
+# of the routed netlist against the RTL proves the whole partition equal.
+[[retimed]]
+registers = ["u_phase_cordic_0.*", "lane_1.u_phase_cordic.*", "u_flux_cordic_0.*", "lane_1.u_flux_cordic.*"]
+reason = "synthesis merges and rewrites the CORDIC stage registers; the equivalence check of the routed netlist proves the partition equal to the RTL"

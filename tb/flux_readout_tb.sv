@@ -10,7 +10,8 @@ module flux_readout_tb;
   // ---------------------------------------------------------------------------
 
   logic         core_clk;
-  logic         core_rst_n;
+  // Start both resets high, so that their assertion is an edge that clears every flop at once
+  logic         core_rst_n = 1'b1;
   logic [255:0] sample_tdata;
   logic [3:0]   sample_tuser;
   logic [3:0]   sample_tvalid;
@@ -22,7 +23,7 @@ module flux_readout_tb;
   logic         event_tlast;
   logic         event_tready;
   logic         pclk;
-  logic         presetn;
+  logic         presetn = 1'b1;
   logic         apb_psel;
   logic         apb_penable;
   logic         apb_pwrite;
@@ -185,6 +186,7 @@ module flux_readout_tb;
   } event_entry_t;
 
   flux_entry_t  flux_expected [4][$];
+  flux_entry_t  walk_words    [4][$];
   event_entry_t event_expected[4][$];
 
   // output statistics
@@ -204,6 +206,7 @@ module flux_readout_tb;
   function automatic void clear_expected();
     for (int p = 0; p < 4; p++) begin
       flux_expected[p].delete();
+      walk_words[p].delete();
       event_expected[p].delete();
     end
   endfunction
@@ -275,6 +278,7 @@ module flux_readout_tb;
       sync[p] = 1'b0;
       done_valid[p] = 1'b0;
       flux_expected[p].delete();
+      walk_words[p].delete();
     end
     drop_mode = 1'b1;
     flush_pending = 1'b1;
@@ -313,6 +317,7 @@ module flux_readout_tb;
     end else begin
       done_valid[p] = 1'b0;
     end
+    walk_words[p].delete();
     if (by_tuser && !sync[p]) period_index[p] = 0;
     else period_index[p]++;
     if (period_index[p] < 64) period_cycle[p][period_index[p]] = cycle;
@@ -327,40 +332,14 @@ module flux_readout_tb;
     return derivative ? word[31:16] : word[15:0];
   endfunction
 
-  // sample 31 of a channel: flux word, capture, trigger and fit
-  function automatic void finish_channel(int p, int c);
-    logic [15:0] words[2];
-    flux_entry_t entry;
-
-    for (int l = 0; l < 2; l++) begin
-      words[l] = unwrap(flux_word[p][l][c], flux_phase(sum_i[p][l][c], sum_q[p][l][c]));
-      flux_word[p][l][c] = words[l];
-    end
-    entry.channel = c;
-    entry.data    = {words[1], words[0]};
-    entry.cycle   = cycle;
-    entry.index   = period_index[p];
-    flux_expected[p].push_back(entry);
-
+  // trigger and fit of one channel in the walk
+  function automatic void walk_channel(int p, int c, logic [15:0] words[2]);
     for (int l = 0; l < 2; l++) begin
       int          lane_tap, energy, slope_sum;
       bit          closed, was_open;
-      logic [15:0] state_before;
       event_entry_t item;
 
-      // capture before the fit, as the capture write comes first
-      if (capture_armed && !capture_done && capture_select == 10'({p[1:0], l[0], c[6:0]})) begin
-        capture_data[capture_pointer] = words[l];
-        capture_written[capture_pointer] = 1'b1;
-        capture_pointer = (capture_pointer + 1) % 1024;
-        if (capture_triggered) begin
-          capture_left--;
-          if (capture_left <= 0) capture_done = 1'b1;
-        end
-      end
-
-      state_before = trigger_state[p][l][c];
-      was_open = state_before[15];
+      was_open = trigger_state[p][l][c][15];
       lane_tap = was_open ? int'(history[p][l][c][63:56]) : 0;
       closed = fit_step(trigger_state[p][l][c], history[p][l][c], words[l], enable[p],
                         threshold[p], taps[p], lane_template(p, lane_tap, 1'b0),
@@ -390,8 +369,47 @@ module flux_readout_tb;
         end
       end
     end
+  endfunction
 
-    if (c == CHANNELS - 1) complete[p] = 1'b1;
+  // sample 31 of a channel: flux word and capture, then the walk after channel 127
+  function automatic void finish_channel(int p, int c);
+    logic [15:0] words[2];
+    flux_entry_t entry;
+
+    for (int l = 0; l < 2; l++) begin
+      words[l] = unwrap(flux_word[p][l][c], flux_phase(sum_i[p][l][c], sum_q[p][l][c]));
+      flux_word[p][l][c] = words[l];
+    end
+    entry.channel = c;
+    entry.data    = {words[1], words[0]};
+    entry.cycle   = cycle;
+    entry.index   = period_index[p];
+    flux_expected[p].push_back(entry);
+    walk_words[p].push_back(entry);
+
+    for (int l = 0; l < 2; l++) begin
+      if (capture_armed && !capture_done && capture_select == 10'({p[1:0], l[0], c[6:0]})) begin
+        capture_data[capture_pointer] = words[l];
+        capture_written[capture_pointer] = 1'b1;
+        capture_pointer = (capture_pointer + 1) % 1024;
+        if (capture_triggered) begin
+          capture_left--;
+          if (capture_left <= 0) capture_done = 1'b1;
+        end
+      end
+    end
+
+    // a period cut short before channel 127 starts no walk, and start_period drops its words
+    if (c == CHANNELS - 1) begin
+      complete[p] = 1'b1;
+      foreach (walk_words[p][n]) begin
+        logic [15:0] lane_words[2];
+        lane_words[0] = walk_words[p][n].data[15:0];
+        lane_words[1] = walk_words[p][n].data[31:16];
+        walk_channel(p, walk_words[p][n].channel, lane_words);
+      end
+      walk_words[p].delete();
+    end
   endfunction
 
   // one valid beat at the partition's input
@@ -983,6 +1001,20 @@ module flux_readout_tb;
     for (int p = 0; p < 4; p++) gen_enable[p] = 1'b0;
   endtask
 
+  // stop every partition right after the last beat of the period before this one
+  task automatic stream_stop_at_end(int period);
+    bit running;
+    do begin
+      @(posedge core_clk);
+      running = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (gen_enable[p] && !gen_restart[p] && gen_period[p] == period && gen_beat[p] == 0)
+          gen_enable[p] = 1'b0;
+        if (gen_enable[p]) running = 1'b1;
+      end
+    end while (running);
+  endtask
+
   task automatic block_tuser_all();
     for (int p = 0; p < 4; p++) gen_block[p] = 1'b1;
   endtask
@@ -1547,6 +1579,10 @@ module flux_readout_tb;
     gen_gap[1] = 10;
     schedule_tuser[2][2]  = 1'b0;
     schedule_length[2][4] = 1800;
+
+    // cut inside the burst: early channels give flux words, and no walk follows
+    schedule_length[1][5] = 4030;
+    schedule_length[2][6] = 3990;
     schedule_tuser[2][8]  = 1'b0;
     schedule_length[3][3] = 3000;
     schedule_length[3][5] = PERIOD_BEATS + 600;
@@ -1685,8 +1721,35 @@ module flux_readout_tb;
       check_sum(n, n % 2, 127 - n, n / 2);
       if (last_waits > 30) fail($sformatf("sum read with no stream took %0d wait states", last_waits));
     end
+
+    // sample_tuser on idle beats is ignored, so the bank that reads see stays
+    note("host_access: sum reads with no stream while sample_tuser toggles on idle beats");
+    gen_idle_tuser = 1'b1;
+    check_idle_sums(7);
+    gen_idle_tuser = 1'b0;
+
+    // after position 4,095 the next period has not started until its first beat
+    note("host_access: sum reads with the stream stopped right after a period");
+    stream_start_all(3);
+    stream_stop_at_end(2);
+    check_idle_sums(11);
+    gen_idle_tuser = 1'b1;
+    check_idle_sums(90);
+    gen_idle_tuser = 1'b0;
     finish_stream("host_access", 3000);
     expect_all_delivered("host_access");
+  endtask
+
+  // two completed sums of every lane, read with no stream
+  task automatic check_idle_sums(int first);
+    for (int p = 0; p < 4; p++)
+      if (!done_valid[p]) fail($sformatf("bench: partition %0d has no completed period to read", p));
+    for (int p = 0; p < 4; p++)
+      for (int l = 0; l < 2; l++)
+        for (int s = 0; s < 2; s++) begin
+          check_sum(p, l, (first + 37 * (2 * p + l) + 53 * s) % CHANNELS, (p + l + s) % 2);
+          if (last_waits > 30) fail($sformatf("sum read with no stream took %0d wait states", last_waits));
+        end
   endtask
 
   // 8: MBIST from a register write with events queued, then pin and register together
