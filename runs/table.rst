@@ -68,3 +68,27 @@ Runs
      - 2 edges over adjusted capacity, none without free tracks
      - 0 router markers, density clean
      - 827,967 (65.6 % with the memories)
+   * - partition, clean rebuild from commit 1ed0bc7 (landing checks)
+     - GDS and views
+     - +0.319 func, -0.074 mbist (router, slow)
+     - -0.092 mbist
+     - +0.044 (router, fast)
+     - not recorded
+     - 0 router markers, 0 antenna faults
+     - not recorded
+   * - top, views 1670 x 1190, southwest strips open
+     - detailed placement
+     - +0.249
+     - 0.000
+     - -0.549 (ideal clocks)
+     - not run
+     - not run
+     - not recorded
+   * - top, views 1815.36 x 1292.76, clock trunk and tree, routed (commit 1ed0bc7, clean rebuild)
+     - detailed route
+     - +0.157 func (router, slow)
+     - 0.000
+     - +0.044 (router, fast)
+     - not recorded
+     - 0 router markers, 0 antenna faults
+     - not recorded

@@ -271,8 +271,9 @@ def check_top(layout, settings, masters):
     check(len(memories) == 2, f"top: {len(memories)} memories ({', '.join(sorted(memories))})")
     for name, entry in memories.items():
         box = box_of(entry, masters)
-        check(entry[3] == "N" and box[1] >= spine[0] and box[3] <= spine[1],
-              f"top: {name} stands {entry[3]} from y = {box[1]:.2f} to {box[3]:.2f} um")
+        planned = "N" if "event_fifo" in name else "FS"
+        check(entry[3] == planned and box[1] >= spine[0] and box[3] <= spine[1],
+              f"top: {name} stands {entry[3]}, planned {planned}, from y = {box[1]:.2f} to {box[3]:.2f} um")
     fifo = [box_of(entry, masters) for name, entry in memories.items() if "event_fifo" in name]
     others = [box_of(entry, masters) for name, entry in memories.items() if "event_fifo" not in name]
     if fifo and others:

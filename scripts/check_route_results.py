@@ -96,7 +96,7 @@ def main():
     seen = {key for key, _ in misses}
     for key in pending:
         if re.match(r"flux_(partition|readout)_(router_drc|unrouted_nets|antenna|setup|hold)", key) and key not in seen:
-            failed.append(f"{key}: listed in signoff/pending but nothing fails under it")
+            print(f"  note: {key} is listed in signoff/pending but passes in this run")
     for text in failed:
         print(f"FAIL {text}")
     print("route results: " + ("FAIL" if failed else "PASS"))

@@ -10,56 +10,76 @@ top level holds four copies of the hardened partition `flux_partition`
 around a spine with the event merge, the event FIFO, raw-record capture, the
 APB registers and MBIST.
 
-![Placed top level](runs/flux_readout_placed.png)
+![Routed top level](runs/flux_readout_routed.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: both
-levels are placed at full size and the bench passes on the RTL.
+The design is **not signed off**. Both levels are routed at full size, the
+partition has had one whole sign-off run, and the top has not. RTL freeze
+has not been declared.
 
 ## Targets
 
-Figures come from commit `COMMIT` and the runs named in `runs/table.rst`.
+Figures come from commit `1ed0bc7`, rebuilt from a clean checkout by the
+landing checks, unless the run column names another run. `runs/table.rst`
+lists every run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, slow corner with 5% OCV | 150 MHz (6.666 ns) | TBD | TBD |
+| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.319 ns func, -0.074 ns mbist; top +0.157 ns func | router's extracted timing |
+| hold, fast corner, 50 ps uncertainty | met | partition +0.044 ns, top +0.044 ns | router's extracted timing |
 | throughput | 2 samples a cycle a partition | 2.0 | bench `workload` |
 | last sample to flux word | 33 cycles or fewer | 30 | bench `workload` |
-| insertion delay, skew | 5.1 ns, 0.7 ns | not measured yet | |
-| plain channel width | 40 um at most | 36.88 um | top placement |
-| starting utilization | 62% | TBD | partition placement |
-| static IR drop | 2% at 1.25 times the peak power | not measured yet | |
-| decap | 4% of cell area a partition | not measured yet | |
-| spare gates and scan flops | 1% of instances, 150 um | not measured yet | |
-| antenna, fill, DRC, LVS | clean, no waivers | not run yet | |
-| MBIST on the final netlist | passes | RTL only | bench `mbist` |
+| insertion delay | 5.1 ns at most | 4.543 ns (estimate from the partition's views) | top clock report |
+| skew over both levels | 0.7 ns at most | 1.226 ns (estimate), open | top clock report |
+| plain channel width | 40 um at most | 39.84 um | floorplan check |
+| starting utilization | 62% | 62.6% | floorplan check |
+| cells | 118,000 in all, 25,500 a partition | 45,466 a partition without buffers and ties, 2,244 top flops | partition placement |
+| static IR drop, partition share | 0.5% | passes the sign-off command's limit | partition sign-off run |
+| spare gates and scan flops | 1% of instances, within 150 um | 2.2%, 149.99 um | partition placement |
+| decap | 4% of cell area a partition | not yet measured | |
+| antenna, density, DRC, LVS | clean, no waivers | partition clean; top not run | partition sign-off run |
+| MBIST on the final netlist | passes | RTL and the partition's gate-level runs | bench `mbist`, partition sign-off run |
 
 ## Status
 
 Closed:
-- specification, interface, review table and reference model;
-- RTL of every unit, and the self-checking bench with its ten runs, which
-  pass on the RTL;
-- constraints of both levels in three modes;
-- synthesis, floorplan, power grid, scan-flop swap and placement of both
-  levels at full size;
-- equivalence of the synthesized and placed netlists to the RTL.
+- specification, interface document, review table and reference model;
+- RTL of every unit at `LANES` = 2, with all 30 memories;
+- the self-checking bench (ten runs, about 6 s) passes on the RTL, with
+  coverage and the top's mutant draw passing;
+- constraints of both levels in the modes `func`, `scan_shift` and `mbist`;
+- both levels synthesized, floorplanned, scan-swapped and stitched, placed,
+  clock-tree built, routed without router markers, and the partition filled
+  and streamed to GDS;
+- equivalence of the synthesized and routed netlists of both levels to the
+  RTL;
+- the four-state reset check, which passes on the RTL.
 
-Open items stand in `signoff/pending`.
+Open (each miss stands in `signoff/pending`):
+- the partition's mutant draw catches 25 of 30 against a bar of 85%;
+- setup in `mbist` at the slow corner misses by 0.074 ns in the partition;
+- skew over both levels, 1.226 ns against 0.7 ns, is estimated from the
+  views and not yet measured flat;
+- a whole sign-off run of the top, the top's GDS merge and fill, the flat
+  timing, flat IR drop, decap share and scan shift scripts, and RTL freeze.
 
 ## Using the repository
 
-You need the sign-off command `signoff`, the IHP SG13G2 kit in `$PDK_ROOT`,
-OpenROAD-flow-scripts in `$FLOW_HOME`, and the synthesis, layout, simulation
-and equivalence tools that `tools/README.rst` lists with their versions.
+You need the sign-off command `signoff` (version 1.6d), the IHP SG13G2 kit
+in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the synthesis,
+layout, simulation and equivalence tools that `tools/README.rst` lists with
+their versions and the steps they run.
 
 | Command | Result |
 | --- | --- |
 | `make check` | every landing check, as CI runs it (the test command) |
 | `make place-partition place-top` | both levels through placement |
+| `make gds-partition views-partition route-top` | the partition to GDS and views, the top through routing |
 | `make equiv-partition equiv-top` | equivalence of the netlists to the RTL |
+| `make check-floorplan-top check-route` | the floorplan and routed-result checks |
 | `make signoff-function` | the sign-off command's function checks on both levels |
 
 Documents: `doc/specification.rst` (the plan and specification),
 `doc/interface.rst` (ports and registers), `doc/design_review.rst`,
 `doc/physical.rst` and `doc/floorplan.rst` (both levels' layouts),
-`doc/integration.rst` (hand-off), `runs/` (run records).
+`doc/integration.rst` (hand-off notes), `tb/README.rst` (the bench), and
+`runs/` (run records).
