@@ -355,3 +355,39 @@ beside ``config.mk``), its scripts and the database of the stage before.
 database about a minute more, on four threads (eight for detailed routing).
 The GDS fill and the density rules take about 8 and 6 minutes. The tools
 and their versions are listed in the tools folder's README.
+
+Cell count and lanes
+--------------------
+
+The specification plans about 25,500 cells a partition and 118,000 in all
+as placed. The counts of the first complete synthesis, and of the placed
+design at commit ``1ed0bc7``, are these.
+
+.. list-table:: Cells by level and lane count
+   :header-rows: 1
+
+   * - Figure
+     - ``LANES`` = 2
+     - ``LANES`` = 1
+   * - partition, synthesized
+     - 43,579
+     - 28,448
+   * - partition, placed, without buffers and ties
+     - 45,466
+     - not placed
+   * - partition, placed, all cells
+     - 51,402
+     - not placed
+   * - top's own cells, synthesized
+     - 8,125
+     - 8,125
+   * - whole die, synthesized
+     - 182,441
+     - 121,917
+
+One lane comes nearer to 118,000, but it serves 512 channels at one sample
+a cycle a partition, and the specification's throughput of two samples a
+cycle a partition and its planned partition size of 51,000 cells both
+assume two lanes. ``LANES`` therefore stays at 2. The cells a partition run
+to about twice the plan's estimate because every flop is a scan flop with
+a reset and because synthesis keeps every register of the RTL.
