@@ -240,9 +240,9 @@ capacitance.
    * - Figure
      - Value
    * - clock arrival at the 5,979 registers, spares included
-     - 1.102 to 1.273 ns, mean 1.164 ns
+     - 1.157 to 1.323 ns, mean 1.238 ns
    * - lead of the memories over their read registers
-     - 0.29 to 0.34 ns
+     - 0.35 to 0.38 ns
 
 Routing and fill
 ----------------

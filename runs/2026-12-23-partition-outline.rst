@@ -48,7 +48,10 @@ paths all lie in ``lane_1.u_phase_cordic``, from ``positive[5]`` to
 The phase CORDIC runs two iterations in each pipeline stage, as the
 specification asks, so this path holds two 20-bit add-or-subtract steps in
 series, the second selected by the sign from the first. The RTL sets it;
-the layout meets it.
+the layout meets it. Once every step of the router timed as sign-off does
+(see the routing record), the placement read +0.195 ns, and its worst path
+became the read of ``lane_1.u_ramp_accumulator.u_sums_q.u_macro`` into its
+collar, before the tree clocks that memory early.
 
 Not checked here: ``scripts/check_floorplan.py`` as a whole, which needs the
 top's placed DEF. Its partition checks were run on their own and passed.

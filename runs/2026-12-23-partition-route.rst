@@ -129,11 +129,24 @@ every step of the router times as sign-off will.
      - +0.528 ns
      - +0.068 ns
      - passed
+   * - memories hung again after repair (kept)
+     - +0.504 ns
+     - +0.090 ns
+     - passed
 
 Repair also moved the registers behind the trigger unit's clock gate about
 0.15 ns later, which left the history memory 0.55 ns ahead of its read
 registers. The memories are now hung again on the repaired tree, and after
-routing all seven lead by 0.33 to 0.37 ns.
+routing all seven lead by 0.33 to 0.37 ns (0.35 to 0.38 ns with the metal
+fill).
+
+On the kept layout sign-off passed placement, macros, grid, routing,
+antenna, drc, lvs, crossings, corners, parasitics, slack, clocks,
+electrical, sdc, constrained and exceptions, with a setup slack of
++0.504 ns and a hold slack of +0.090 ns. The kit's DRC deck took 19 minutes.
+The router's own timer still reads ``mbist`` at the slow corner about 12 %
+slower on the data than ``func`` (-0.074 ns against +0.319 ns), which
+sign-off does not: it reads both modes alike.
 
 Not run here: sign-off's power and ir checks, the function and logic
 groups, and the equivalence of the routed netlist.

@@ -62,12 +62,28 @@ Runs
      - 805,162
    * - partition, tree with early memory clocks, routes, fill
      - GDS and views
-     - +0.443 (sign-off), +0.393 (router, with fill)
+     - +0.443 (sign-off), +0.393 (router, with fill), spare flops unclocked
      - 0.000
      - +0.076 (sign-off, fast)
      - 2 edges over adjusted capacity, none without free tracks
      - 0 router markers, density clean
      - 827,967 (65.6 % with the memories)
+   * - partition, spare flops on the tree
+     - GDS and views
+     - +0.022 (sign-off)
+     - 0.000
+     - +0.052 (sign-off, fast)
+     - none
+     - 0 router markers, density clean, one capacitance failure
+     - 831,345
+   * - partition, repair margins, scan input buffers, memories hung again
+     - GDS and views, sign-off layout, timing and deck groups
+     - +0.504 (sign-off)
+     - 0.000
+     - +0.090 (sign-off, fast)
+     - none
+     - 0 (kit deck), density clean
+     - 827,836 (65.6 % with the memories)
    * - partition, clean rebuild from commit 1ed0bc7 (landing checks)
      - GDS and views
      - +0.319 func, -0.074 mbist (router, slow)

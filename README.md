@@ -13,7 +13,7 @@ APB registers and MBIST.
 ![Routed top level](runs/flux_readout_routed.png)
 
 The design is **not signed off**. Both levels are routed at full size, the
-partition has had one whole sign-off run, and the top has not. RTL freeze
+partition has had two whole sign-off runs, and the top has none yet. RTL freeze
 has not been declared.
 
 ## Targets
@@ -24,8 +24,8 @@ lists every run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.319 ns func, -0.074 ns mbist; top +0.157 ns func | router's extracted timing |
-| hold, fast corner, 50 ps uncertainty | met | partition +0.044 ns, top +0.044 ns | router's extracted timing |
+| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.504 ns (sign-off, every mode), router reads -0.074 ns in mbist; top +0.157 ns func (router) | partition sign-off run 2, router's extracted timing |
+| hold, fast corner, 50 ps uncertainty | met | partition +0.090 ns (sign-off), top +0.044 ns (router) | partition sign-off run 2, router's extracted timing |
 | throughput | 2 samples a cycle a partition | 2.0 | bench `workload` |
 | last sample to flux word | 33 cycles or fewer | 30 | bench `workload` |
 | insertion delay | 5.1 ns at most | 4.543 ns (estimate from the partition's views) | top clock report |
@@ -36,7 +36,8 @@ lists every run.
 | static IR drop, partition share | 0.5% | passes the sign-off command's limit | partition sign-off run |
 | spare gates and scan flops | 1% of instances, within 150 um | 2.2%, 149.99 um | partition placement |
 | decap | 4% of cell area a partition | not yet measured | |
-| antenna, density, DRC, LVS | clean, no waivers | partition clean; top not run | partition sign-off run |
+| antenna, density, DRC, LVS | clean, no waivers | partition clean; top not run | partition sign-off run 2 |
+| partition power at the workload | estimate 75 to 100 mW a partition | 114.6 mW | partition sign-off run 2 |
 | MBIST on the final netlist | passes | RTL and the partition's gate-level runs | bench `mbist`, partition sign-off run |
 
 ## Status
@@ -56,7 +57,12 @@ Closed:
 
 Open (each miss stands in `signoff/pending`):
 - the partition's mutant draw catches 25 of 30 against a bar of 85%;
-- setup in `mbist` at the slow corner misses by 0.074 ns in the partition;
+- the router's timer reads the partition's `mbist` setup 0.074 ns short at
+  the slow corner, where the sign-off timer reads +0.504 ns;
+- the partition's whole sign-off run 2 failed on bench (the `mbist` run of
+  a bench revision that is not committed), on gatesim, and on coverage
+  and mutants, which could not run; the partition's layout, timing and
+  deck groups all passed;
 - skew over both levels, 1.226 ns against 0.7 ns, is estimated from the
   views and not yet measured flat;
 - a whole sign-off run of the top, the top's GDS merge and fill, the flat
