@@ -155,6 +155,9 @@ module flux_readout_tb;
   longint      release_cycle;
   longint      accept_cycle;
   longint      core_reset_cycle;
+  longint      done_fall_cycle;
+  int          run_cycles;
+  int          reference_run_cycles;
 
   // sums, unwrap state, trigger state and history
   int          sum_i   [4][2][128];
@@ -192,6 +195,8 @@ module flux_readout_tb;
   // output statistics
   int     flux_lane_good [4];
   int     flux_seen      [4];
+  longint last_word_cycle [4];
+  int     last_word_period[4];
   int     figure_periods;
   int     max_latency;
   int     events_generated;
@@ -244,6 +249,7 @@ module flux_readout_tb;
     model_run = 1'b0;
     mbist_active = 1'b0;
     core_reset_cycle = cycle;
+    done_fall_cycle = -1;
     ramp_count = 0;
     for (int p = 0; p < 4; p++) begin
       sync[p] = 1'b0;
@@ -402,7 +408,7 @@ module flux_readout_tb;
     // a period cut short before channel 127 starts no walk, and start_period drops its words
     if (c == CHANNELS - 1) begin
       complete[p] = 1'b1;
-      foreach (walk_words[p][n]) begin
+      for (int n = 0; n < walk_words[p].size(); n++) begin
         logic [15:0] lane_words[2];
         lane_words[0] = walk_words[p][n].data[15:0];
         lane_words[1] = walk_words[p][n].data[31:16];
@@ -464,6 +470,7 @@ module flux_readout_tb;
   int  gen_gap    [4];
   int  gen_quanta [4];
   bit  gen_idle_tuser;
+  bit  gen_idle_tuser_high;
   int  schedule_length[4][64];
   bit  schedule_tuser [4][64];
 
@@ -521,6 +528,7 @@ module flux_readout_tb;
         gen_length[p]  = scheduled_length(p, 0);
       end
       if (gen_idle_tuser) user[p] = noise32() % 8 == 0;
+      if (gen_idle_tuser_high) user[p] = 1'b1;
       if (!gen_enable[p]) continue;
       if (gen_delay[p] > 0) begin
         gen_delay[p]--;
@@ -608,6 +616,10 @@ module flux_readout_tb;
                            p, channel, data, entry.channel, entry.data));
           end else begin
             if (entry.index < figure_periods) flux_lane_good[p] += 2;
+          end
+          if (entry.channel == CHANNELS - 1) begin
+            last_word_cycle[p] = cycle;
+            last_word_period[p] = entry.index;
           end
         end
       end
@@ -745,8 +757,11 @@ module flux_readout_tb;
     if (check_outputs && core_rst_n && cycle - release_cycle > 4) begin
       if ($isunknown({mbist_done, mbist_fail})) fail("mbist_done or mbist_fail unknown");
       if (mbist_fail) fail("mbist_fail high");
+      if (!mbist_done && done_previous) done_fall_cycle = cycle;
       if (mbist_done && !done_previous) begin
         done_rises++;
+        run_cycles = (done_fall_cycle >= 0) ? int'(cycle - done_fall_cycle) : -1;
+        done_fall_cycle = -1;
         if (mbist_active) model_mbist_end();
         else fail("mbist_done rose with no run started");
       end
@@ -1201,6 +1216,15 @@ module flux_readout_tb;
     while (mbist_active && cycle - start < 400000) @(posedge core_clk);
     if (mbist_active) fail($sformatf("%s: mbist_done never rose", what));
     else note($sformatf("%s: MBIST ran %0d cycles", what, cycle - start));
+    if (!mbist_active && run_cycles > 0) begin
+      if (reference_run_cycles == 0) begin
+        reference_run_cycles = run_cycles;
+        note($sformatf("%s: %0d cycles from the fall of mbist_done to its rise", what, run_cycles));
+      end else if (run_cycles != reference_run_cycles) begin
+        fail($sformatf("%s: run took %0d cycles from the fall of mbist_done to its rise, the first %0d",
+                       what, run_cycles, reference_run_cycles));
+      end
+    end
   endtask
 
   task automatic check_capture_status(logic [2:0] flags, logic [2:0] mask, string what);
@@ -1723,13 +1747,19 @@ module flux_readout_tb;
     end
 
     // sample_tuser on idle beats is ignored, so the bank that reads see stays
-    note("host_access: sum reads with no stream while sample_tuser toggles on idle beats");
-    gen_idle_tuser = 1'b1;
+    note("host_access: sum reads with no stream while sample_tuser is high on idle beats");
+    gen_idle_tuser_high = 1'b1;
     check_idle_sums(7);
+    gen_idle_tuser_high = 1'b0;
+    gen_idle_tuser = 1'b1;
+    check_idle_sums(61);
     gen_idle_tuser = 1'b0;
 
     // after position 4,095 the next period has not started until its first beat
     note("host_access: sum reads with the stream stopped right after a period");
+    for (int p = 0; p < 4; p++)
+      for (int l = 0; l < 2; l++)
+        for (int c = 0; c < CHANNELS; c++) add_pulse(p, l, c, 1, 0.02 + 0.03 * random_real());
     stream_start_all(3);
     stream_stop_at_end(2);
     check_idle_sums(11);
@@ -1794,23 +1824,179 @@ module flux_readout_tb;
     wait_beat(0, 2, 400);
     finish_stream("mbist", 1000);
 
-    // the pin and the register together make one run
-    note("mbist: mbist_run and MBIST_CTRL.START together");
-    rises = done_rises;
-    model_mbist_start();
-    fork
-      reg_write(ADDR_MBIST_CTRL, 32'd1);
-      begin
-        #41.3;
-        mbist_run = 1'b1;
-      end
-    join
-    wait_mbist_end("pin and register");
-    mbist_run = 1'b0;
-    wait_cycles(3000);
-    if (done_rises != rises + 1 || !mbist_done)
-      fail($sformatf("mbist: %0d runs ended for one start", done_rises - rises));
+    // the pin and the register together make one run of the usual length
+    note("mbist: mbist_run and MBIST_CTRL.START together, the pin edge in 16 successive core cycles");
+    for (int step = 0; step < 16; step++) begin
+      rises = done_rises;
+      model_mbist_start();
+      align_pclk();
+      fork
+        reg_write(ADDR_MBIST_CTRL, 32'd1);
+        begin
+          #(1.3 + real'(step) * period_ns);
+          mbist_run = 1'b1;
+        end
+      join
+      wait_mbist_end($sformatf("pin and register, step %0d", step));
+      mbist_run = 1'b0;
+      wait_cycles(40);
+      if (done_rises != rises + 1 || !mbist_done)
+        fail($sformatf("mbist: %0d runs ended for one start at step %0d", done_rises - rises, step));
+    end
+    wait_cycles(300);
     reg_expect(ADDR_STATUS, 32'h2, "STATUS after one run");
+
+    mbist_walk_cut();
+    mbist_reset_cut();
+  endtask
+
+  // MBIST from the pin in the middle of a walk in which both lanes of every channel close
+  localparam int WALK_CUT = 40;
+
+  task automatic mbist_walk_cut();
+    int          delivered, counted, made, remaining;
+    logic [31:0] value;
+
+    note($sformatf("mbist: mbist_run in the slot of channel %0d of a walk that closes every record", WALK_CUT));
+    wait_release_accept();
+    for (int p = 0; p < 4; p++) configure_partition(p, 2 * p + 1, -200, p == 0, 0, 1'b0);
+    load_templates(0, 0, 0, 1);
+    setup_channels(0, 0, 0.0, 0.0);
+    reg_write(ADDR_EVENT_DROP, 32'd0);
+    for (int p = 0; p < 4; p++) reg_write(partition_base(p) + OFFSET_PSTATUS, 32'd0);
+    delivered = events_delivered;
+    drop_mode = 1'b1;
+    ready_mode = READY_LOW;
+    for (int p = 0; p < 4; p++) last_word_period[p] = -1;
+    stream_start_all(2);
+    report_periods(0, 0, 5);
+    while (last_word_period[0] != 4) @(posedge core_clk);
+    if (event_expected[0].size() != 2 * CHANNELS)
+      fail($sformatf("bench: the walk of period 4 closes %0d records, expected 256",
+                     event_expected[0].size()));
+
+    // One channel every 30 cycles from the word of channel 127. Start early in the slot,
+    // so that a channel left with one lane closed would show in the count.
+    while (cycle < last_word_cycle[0] + 30 * WALK_CUT) @(posedge core_clk);
+    block_tuser_all();
+    #1.7;
+    mbist_run = 1'b1;
+    model_mbist_start();
+    wait_cycles(30);
+    mbist_run = 1'b0;
+    wait_mbist_end("mbist_run in a walk");
+    ready_mode = READY_HIGH;
+    wait_cycles(300);
+    if (flush_allow != 0) fail("mbist: the event on the port was lost at the MBIST start");
+
+    // the records that the walk reached are delivered or counted, both lanes of a channel alike
+    reg_read(ADDR_EVENT_DROP, value);
+    counted = int'(value[15:0]);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(partition_base(p) + OFFSET_PSTATUS, value);
+      counted += int'(value[15:0]);
+    end
+    made = events_delivered - delivered + counted;
+    note($sformatf("mbist: the cut walk made %0d events, %0d delivered and %0d counted as dropped",
+                   made, events_delivered - delivered, counted));
+    if (made % 2 != 0)
+      fail($sformatf("mbist: the cut walk made %0d events, so a channel closed one lane only", made));
+    if (made / 2 < WALK_CUT - 2 || made / 2 > WALK_CUT + 2)
+      fail($sformatf("mbist: the cut walk reached %0d channels, expected %0d within 2",
+                     made / 2, WALK_CUT));
+
+    // the records past the cut were never made
+    remaining = event_expected[0].size();
+    events_lost += counted;
+    events_generated -= remaining - counted;
+    event_expected[0].delete();
+    flush_pending = 1'b0;
+
+    // the next period after MBIST
+    wait_release_accept();
+    stream_start_all(1);
+    wait_beat(0, 2, 400);
+    finish_stream("mbist after a cut walk", 1000);
+  endtask
+
+  // a core reset in the third March element leaves the backgrounds in every memory
+  task automatic mbist_reset_cut();
+    int          ramp_quanta[4] = '{5, 3, 7, 1};
+    bit          sets[4] = '{0, 0, 0, 0};
+    longint      start;
+    logic [31:0] value, other;
+
+    note("mbist: a core reset a fifth of the way into a run");
+    if (reference_run_cycles == 0) fail("bench: no MBIST run length was measured");
+    wait_release_accept();
+    configure_all(ramp_quanta, 0, 1'b0, 0, sets);
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 2; s++)
+        for (int j = 0; j < 256; j += 8) reg_write(template_address(p, s, j), random_template());
+    stream_start_all(1);
+    wait_beat(0, 2, 200);
+    finish_stream("mbist before the reset", 1000);
+
+    // March C- takes ten operations a word on each port, so a fifth of the run is in r1,w0
+    model_mbist_start();
+    reg_write(ADDR_MBIST_CTRL, 32'd1);
+    while (mbist_done) @(posedge core_clk);
+    start = cycle;
+    while (cycle < start + reference_run_cycles / 5) @(posedge core_clk);
+    core_reset_assert();
+    #150.0;
+    core_reset_release();
+    wait_release_accept();
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS after a reset in MBIST");
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 2; s++)
+        for (int j = 0; j < 256; j++) template_known[p][s][j] = 1'b0;
+
+    // every template word holds one solid background, zeros and ones split at one address
+    for (int p = 0; p < 4; p++) begin
+      int changes, ones;
+      bit last;
+      changes = 0;
+      ones = 0;
+      for (int j = 0; j < 256; j += 8) begin
+        reg_read(template_address(p, 0, j), value);
+        reg_read(template_address(p, 1, j), other);
+        if (value !== other || (value !== 32'h0 && value !== 32'hFFFF_FFFF))
+          fail($sformatf("template p%0d tap %0d reads %08h and %08h after a reset in MBIST, no background",
+                         p, j, value, other));
+        if (j > 0 && value[0] != last) changes++;
+        last = value[0];
+        ones += value[0];
+      end
+      if (changes > 1 || ones == 0)
+        fail($sformatf("templates of partition %0d after a reset in MBIST: %0d words of ones, %0d changes",
+                       p, ones, changes));
+    end
+
+    // so does every sum memory, in the bank that a read sees
+    for (int p = 0; p < 4; p++)
+      for (int l = 0; l < 2; l++)
+        for (int s = 0; s < 2; s++) begin
+          int changes;
+          bit last;
+          changes = 0;
+          for (int c = 0; c < CHANNELS; c += 8) begin
+            reg_read(sum_address(p, l, c, s), value);
+            if (value !== 32'h0 && value !== 32'hFFFF_FFFF)
+              fail($sformatf("sum p%0d l%0d c%0d %s reads %08h after a reset in MBIST, no background",
+                             p, l, c, s ? "Q" : "I", value));
+            if (c > 0 && value[0] != last) changes++;
+            last = value[0];
+          end
+          if (changes > 1)
+            fail($sformatf("sums p%0d l%0d %s after a reset in MBIST change background %0d times",
+                           p, l, s ? "Q" : "I", changes));
+        end
+
+    // the stream comes back after the reset
+    stream_start_all(1);
+    wait_beat(0, 1, 400);
+    finish_stream("mbist after a reset in MBIST", 1000);
   endtask
 
   // 9: capture around a trigger, in every partition
@@ -2046,6 +2232,9 @@ module flux_readout_tb;
     have_first = 1'b0;
     done_previous = 1'b0;
     done_rises = 0;
+    done_fall_cycle = -1;
+    run_cycles = -1;
+    reference_run_cycles = 0;
     last_waits = 0;
     apb_edge_time = -1.0;
     last_ramp_cycle = -1000;
@@ -2060,6 +2249,7 @@ module flux_readout_tb;
     ramp_force = 1'b0;
     ramp_level = 1'b0;
     gen_idle_tuser = 1'b0;
+    gen_idle_tuser_high = 1'b0;
     for (int p = 0; p < 4; p++) begin
       gen_enable[p] = 1'b0;
       gen_restart[p] = 1'b0;
@@ -2077,6 +2267,8 @@ module flux_readout_tb;
       period_index[p] = 0;
       flux_lane_good[p] = 0;
       flux_seen[p] = 0;
+      last_word_cycle[p] = 0;
+      last_word_period[p] = -1;
       for (int n = 0; n < 64; n++) begin
         schedule_length[p][n] = PERIOD_BEATS;
         schedule_tuser[p][n] = 1'b1;
