@@ -24,6 +24,16 @@ taps. Widths count in sites of 0.48 um and heights in rows of 3.78 um, so
 macro lands on the row grid. The layout settings compute the die from the
 LEF, so a new abstract of another size gives a new die without edits.
 
+The spine is 85 rows tall. About 750 nets cross it from west to east in its
+west half (the streams of the east partitions, the configuration and BIST
+wires of the west ones and the scan chains), and its horizontal layers
+(Metal3 and Metal5) carry some 3.8 tracks a micron of height once the
+routing reserve is taken off. A spine of 58 rows left 600 tracks beside the
+capture memory, and its first global routes overflowed by 68,000 tracks,
+so the spine now leaves about 100 um on either side of that memory. The channel takes
+the 125 north pins down to the spine on Metal2 and Metal4 and is as wide as
+the limit of 40 um allows.
+
 .. list-table:: Floorplan for a partition of 1815.36 x 1292.76 um
    :header-rows: 1
 
@@ -34,19 +44,21 @@ LEF, so a new abstract of another size gives a new die without edits.
    * - halo ``h_x``, ``h_y``
      - 20.16 um, 22.68 um
    * - channel ``c``
-     - 36.48 um, x = 1845.60 to 1882.08 (40 um at most)
+     - 39.84 um, x = 1845.60 to 1885.44 (40 um at most)
    * - spine ``s``
-     - 219.24 um, y = 1326.78 to 1546.02
+     - 321.30 um, y = 1326.78 to 1648.08
    * - core
-     - (10.08, 11.34) to (3717.60, 2861.46), 3707.52 x 2850.12 um
+     - (10.08, 11.34) to (3720.96, 2963.52), 3710.88 x 2952.18 um
    * - die
-     - 3727.68 x 2872.80 um, 1.30 : 1
+     - 3731.04 x 2974.86 um, 1.25 : 1
    * - ``u_partition_0``, ``u_partition_1``
-     - (30.24, 34.02) and (1882.08, 34.02), R0
+     - (30.24, 34.02) and (1885.44, 34.02), R0
    * - ``u_partition_2``, ``u_partition_3``
-     - (30.24, 1546.02) and (1882.08, 1546.02), MX
-   * - capture memory, event FIFO
-     - (1020.48, 1406.16) and (2912.64, 1406.16), R0
+     - (30.24, 1648.08) and (1885.44, 1648.08), MX
+   * - capture memory
+     - (899.52, 1425.06), MX
+   * - event FIFO
+     - (2916.00, 1508.22), R0
 
 Positions are lower-left corners in um. With an abstract whose width or
 height is not a whole number of sites or rows, the placed channel and spine
@@ -56,27 +68,29 @@ Spine and channels
 ------------------
 
 Both memories (``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um)
-stand R0 with their top edge five rows under the north row, so their pins,
-which lie on their south edge, face the spine's logic, and the partitions'
-pin edge above them stays open for wires. The event FIFO is flush with the
-east partitions' east edge, next to the event pins. The capture memory
-stands over the east end of the west partitions, clear of their pins, which
-lie west of each partition's middle, and clear of the channel's mouth,
-where the APB and test wires enter the spine.
+turn their pins up, to logic of their own. The event FIFO stands R0 with
+its top edge five rows under the north row, flush with the east
+partitions' east edge and next to the event pins. The capture memory stands
+MX in the middle of the spine's height, 161 um west of the channel, so the
+wires that pass it from west to east keep a passage of about 100 um above
+and below it, and the channel's wires fan out clear of its corner. Neither
+memory covers a partition's pins: those lie west of each partition's
+middle and on the spine's edges.
 
-The core reset synchronizer is held in a small region at the middle of
-the spine, under the channel's mouth, because its output must reach the
+The core reset synchronizer is held in a small region at the middle of the
+spine, under the channel's mouth, because its output must reach the
 ``core_rst_n`` pin of every partition within the cycle, and from the reset
 pin's corner it could not reach the east partitions in time.
 
 Between the west and east partition of each row runs a plain channel. It
 carries the APB, ramp and test wires from the north edge down to the spine,
 and nothing may be placed in it. A hard placement blockage covers both
-channels, and another keeps cells 10.08 um off the memories' edges. The
-strips round the partitions carry a soft blockage, so global placement
-leaves them to the spine. The strips at the southwest corner stay open,
-because the clock and the reset enter there and their buffers must stand
-along the way to the spine.
+channels, and their rows are removed, so that they carry no rails, via
+stacks or fill cells. Another blockage keeps cells 10.08 um off the
+memories' edges. The strips round the partitions carry a soft blockage, so
+global placement leaves them to the spine. The strips at the southwest
+corner stay open, because the clock and the reset enter there and their
+buffers must stand along the way to the spine.
 
 Pins
 ----
@@ -117,9 +131,11 @@ TopMetal2 carries supply only. Its straps run east and west over the whole
 core, partitions included, and a macro grid joins them by vias to the
 partitions' TopMetal1 supply pins. The spine has Metal1 rails and TopMetal1
 straps (4 um, one pair every 20 um), which are kept off the partitions,
-since TopMetal1 there belongs to the partitions' own grid. Each memory's
-supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright on Metal4 and
-are crossed by Metal5 stripes that join the spine's TopMetal1 straps.
+since TopMetal1 there belongs to the partitions' own grid, and off the
+channels and the 30 um of spine under their mouths, whose wires need the
+tracks that the straps' via stacks take. Each memory's supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright on Metal4 and are
+crossed by Metal5 stripes that join the spine's TopMetal1 straps.
 
 The partitions' TopMetal1 pins stop 10.42 um short of their pin edge, so a
 plain strap cannot reach both a partition's pins and the spine's straps.
@@ -127,7 +143,7 @@ The grid therefore sizes its TopMetal2 straps so that one strap of each net
 straddles one edge of the spine, 3 um over the pins and 7 um into the
 spine, and spaces them at the shortest pitch that places both bridges and
 keeps TopMetal2 under two thirds of the area. For this partition that is
-20.71 um every 62.76 um, with the bridges at y = 1313.07 and 1539.02 um.
+20.71 um every 70.15 um, with the bridges at y = 1313.07 and 1641.08 um.
 
 Each rail is fed at five taps where the SoC's supply rings cross the north
 and south edges, at sixths of the die width, alternating along each edge.
@@ -136,23 +152,127 @@ of its net that crosses the partitions' pins, with a pin on its outer
 10 um. Where a stub crosses a strap of the other net, that strap is cut
 3 um either side of it.
 
-.. list-table:: Supply taps (x in um; north edge at y = 2872.80, south at y = 0)
+.. list-table:: Supply taps (x in um; north edge at y = 2974.86, south at y = 0)
    :header-rows: 1
 
    * - Net
      - North edge
      - South edge
    * - VDD
-     - 621.28, 1863.84, 3106.40
-     - 1242.56, 2485.12
+     - 621.84, 1865.52, 3109.20
+     - 1243.68, 2487.36
    * - VSS
-     - 1242.56, 2485.12
-     - 621.28, 1863.84, 3106.40
+     - 1243.68, 2487.36
+     - 621.84, 1865.52, 3109.20
 
 For a static drop analysis you give these points as the power sources, 5 um
-inside the die edge (y = 2867.80 and 5.00), on TopMetal2. The tap pins are
+inside the die edge (y = 2969.86 and 5.00), on TopMetal2. The tap pins are
 the block's only supply pins, so an analysis that feeds a net over its pins
 uses them as they are.
+
+Scan chains
+-----------
+
+After the floorplan every top flop becomes its scan twin, and after the
+first global placement the chains are stitched by location. Top chain
+``k`` enters at ``scan_in[k]``, runs through chain ``k mod 4`` of partition
+``k / 4`` and then through a share of the top's 2,244 flops (140 or 141),
+and leaves at ``scan_out[k]``. The spine's flops are cut into sixteen
+strips of equal count from west to east, the west half serving the chains
+of partitions 0 and 2 and the east half those of partitions 1 and 3, and
+each strip is walked in bands of 20 um from the side of its partition. No
+chain ends on the first stage of a synchronizer. ``scan_en`` gets its
+buffer tree in placement.
+
+The order is written to ``build/flux_readout/place/scan_chains.txt``, one
+line a cell, as chain, position and instance. Position 0 of each chain is
+the partition's chain (for example ``u_partition_1/scan_chain[2]``), whose
+own order the partition's listing gives.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner. A trunk of ``sg13g2_buf_16``
+cells, at most 200 um apart, climbs the west lane beside ``u_partition_0``
+to the spine, runs along the spine 15 um above its south edge to the middle
+between the partitions' clock pins and branches there, equal in length, to
+a west and an east end under the pins. Each end drives the two partitions'
+clock pins through one ``sg13g2_buf_8`` placed midway between them, and the
+root of its half of the top's registers, below which the tree builder adds
+the register tree with at most 8 sinks a cell.
+
+The top's registers are then delayed to the partitions' own latency, which
+their timing views give as the earliest and latest register behind the
+clock pin. Delay cells in front of each register root, or in front of the
+partitions' pins where the registers come late, make the mean arrival at
+the top's registers equal to the arrival at the pins plus the middle of
+that span. The clock gates, the clock mux and the memories are held off the
+tree while it is built and are then hung, each through one cell, on the
+tree net that gives the arrival it needs: the gates so that their registers
+meet the same mean, the mux so that the APB registers meet it at the fast
+corner in test mode, and each memory 0.3 ns ahead of its collar's
+registers. ``pclk`` comes down the north channel from its pin through one
+strong cell at each end to the mux, whose output gets its own tree.
+
+.. list-table:: Clock arrival on the extracted wires, slow corner (ns)
+   :header-rows: 1
+
+   * - Group
+     - Earliest
+     - Mean
+     - Latest
+   * - partition clock pins
+     - 2.57
+     - 2.73
+     - 2.90
+   * - partitions' registers, by their views
+     - 3.36
+     - 3.80
+     - 4.26
+   * - top's ``core_clk`` registers
+     - 3.58
+     - 3.88
+     - 4.28
+   * - top's registers behind clock gates
+     - 3.58
+     - 3.90
+     - 4.42
+   * - APB registers on ``core_clk`` in test mode
+     - 3.43
+     - 3.82
+     - 4.12
+
+Insertion from ``core_clk`` to any register, partitions included, is at
+most 4.42 ns at the slow corner against the 5.1 ns allowed. The skew over
+both levels is 0.62 ns on mean arrivals and 1.06 ns with the early and late
+derates in full, of which the partitions' own tree takes 0.55 ns. The
+memories stand 0.36 ns ahead of their collars. These figures come from the partition's views, since flat timing
+across both levels is not yet run.
+
+Routing and fill
+----------------
+
+Before global routing an ``sg13g2_antennanp`` diode is placed beside every
+partition input and beside every gate that a partition output drives,
+since the partition's abstract states no antenna areas. Global routing
+keeps 15 % of Metal2, 10 % of Metal3, none of Metal4 and 5 % of Metal5
+and TopMetal1 in reserve, and repair there prices wires at 1.5 times the kit's capacitance,
+because the spine's long parallel wires extract that much higher. After
+detailed routing, loads and timing are repaired once more on the extracted
+wires, read as sign-off reads them (1.12 times the capacitance at the slow
+corner, 0.88 at the fast one), and the changed nets are routed again.
+
+The rows are then filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2``, and
+each run of fill cells longer than 20 um is cleared but for at least 2.4 um
+at each end, so that active fill can stand in the empty rows. The cleared
+stretches start and end on a grid of 4.8 um from the core's edge, so that
+the n-well edges of two rows that share their n-well line up or stand well
+apart. The GDS is merged
+with the memories' and the partitions' GDS, and metal fill (Metal1 to
+Metal5, 2 um squares 0.6 um apart) and active fill (2.5 um squares 1 um
+apart, clear of every cell) are added to the top cell alone, outside the
+partitions and memories. TopMetal1, TopMetal2 and GatPoly get no fill of
+the top, since the partitions bring enough of them.
 
 Checks
 ------
@@ -163,3 +283,28 @@ the partition outside 62 % +- 3, a pin off its edge, a macro in the wrong
 orientation or off its row, a channel over 40 um, a signal pin or wire above
 the level's ``MAX_ROUTING_LAYER``, and a flop that is not a scan flop. The
 make target ``check-floorplan-top`` runs it.
+
+Building it
+-----------
+
+You build the top stage by stage. A stage is redone only when the content
+of its inputs changes, the partition's views and GDS included.
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - Target
+     - Results under ``build/flux_readout/``
+   * - ``place-top``
+     - placed database, DEF, scan order and placed timing, the quick check
+   * - ``route-top``
+     - clock tree (``cts/``), global route (``grt/``) and detailed route
+       (``route/``), each with its database and its timing in both modes and
+       corners; ``cts/clock.txt`` and ``route/clock.txt`` give the clock
+       figures
+   * - ``gds-top``
+     - ``final/flux_readout.odb``, ``.def``, ``.v``, the merged and filled
+       ``final/flux_readout.gds`` and a picture, ``final/flux_readout.png``
+
+Detailed routing runs on eight threads while the machine's load is under 5,
+on four otherwise.

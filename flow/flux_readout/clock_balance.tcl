@@ -19,10 +19,12 @@ foreach name $::clock_trunk_cells {
   $net setDoNotTouch 0
 }
 
+# Centre of a box in um
 proc centre {box dbu} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# Output pin that drives a net
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -87,6 +89,7 @@ proc remove_cell {iterm inst} {
   $iterm connect $input
 }
 
+# Mean arrival at the named registers
 proc mean_of {names {scene ""}} {
   if {$scene eq ""} {
     set scene $::clock_scene
@@ -107,7 +110,6 @@ proc mean_of {names {scene ""}} {
 # span, and where they come late already, the partitions' pins wait instead,
 # so that both sides meet at one arrival.
 set pin_slews {}
-set pin_times {}
 dict for {side branch} $::clock_branches {
   foreach name [lindex $branch 2] {
     set pin [get_pins [string map {clock_ {}} $name]/core_clk]
@@ -117,6 +119,7 @@ dict for {side branch} $::clock_branches {
 lassign [view_latency $::env(PARTITION_VIEWS)/flux_partition_slow.lib [mean $pin_slews]] tree_min tree_max
 set inner [expr {($tree_min + $tree_max) / 2.0}]
 
+# Mean arrivals of one side's partition pins and registers
 proc side_pins {branch} {
   mean [lmap name [lindex $branch 2] {clock_mid [get_pins [string map {clock_ {}} $name]/core_clk] $::clock_scene}]
 }
@@ -141,7 +144,6 @@ dict for {side branch} $::clock_branches {
   puts [format "clock balance: %s pins at %.3f ns (+%.3f), registers at %.3f ns (+%.3f), aim %.3f ns with %.3f ns inside" \
     $side [side_pins $branch] $pin_delay [side_registers $branch] $register_delay $aim $inner]
 }
-set ::clock_aim $aim
 
 # Collect the nets of a tree below its root, with their sense and driver
 # Only nets that a buffer or inverter of the tree drives can take a tap.
@@ -169,7 +171,9 @@ proc tree_nets {root dbu} {
 }
 
 # Pick the tree net whose driver gives the aim behind one cell and a wire
-# The wire is priced at 0.3 ps a micron.
+# The wire is priced at 0.3 ps a micron, and each micron of it costs as
+# much again as a miss, since long clock wires came out later once routed
+# than their estimate.
 proc pick_tap {nets aim x y offset scene} {
   set best ""
   foreach entry $nets {
@@ -181,7 +185,7 @@ proc pick_tap {nets aim x y offset scene} {
     if {$sense} {
       continue
     }
-    set cost [expr {abs($arrival + $offset + 0.0003 * $distance - $aim) + 0.00005 * $distance}]
+    set cost [expr {abs($arrival + $offset + 0.0003 * $distance - $aim) + 0.0003 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net $distance $place]
     }

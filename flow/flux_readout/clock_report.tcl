@@ -19,12 +19,8 @@ switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extraction {
-    # Extracted wires reach the timer only through a SPEF file
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-    set spef [file rootname $::env(REPORT)].spef
-    write_spef $spef
-    read_spef $spef
+    source [file join [file dirname [info script]] extraction.tcl]
+    read_extraction [file rootname $::env(REPORT)] {slow 1.12 fast 0.88}
   }
 }
 
@@ -149,10 +145,24 @@ foreach corner {slow fast} {
   }
 
   # Insertion and skew over both levels
+  # The first skew takes the earliest early and the latest late arrival, so
+  # it holds the derates in full. The second takes each top register's mean
+  # of early and late, and for the partitions the middle of their pins' mean
+  # arrivals plus the view's own span.
   set all [concat $inner $core $gated]
   lassign [stats $all] low mean high
-  puts $report [format "%-8s insertion to any register at most %.3f ns, skew over both levels %.3f ns" \
-    $corner $high [expr {$high - $low}]]
+  set mids {}
+  foreach {early late} [concat $core $gated] {
+    lappend mids [expr {($early + $late) / 2.0}]
+  }
+  foreach {early late} $pins {
+    lappend pin_mids [expr {($early + $late) / 2.0}]
+  }
+  lappend mids [expr {[mean $pin_mids] + $tree_min}] [expr {[mean $pin_mids] + $tree_max}]
+  unset pin_mids
+  lassign [stats $mids] mid_low - mid_high
+  puts $report [format "%-8s insertion to any register at most %.3f ns, skew over both levels %.3f ns, %.3f ns on mean arrivals" \
+    $corner $high [expr {$high - $low}] [expr {$mid_high - $mid_low}]]
 }
 
 # Fanout of the clock nets

@@ -90,6 +90,10 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(here)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(here)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.0
+
+# Hold repair keeps 0.15 ns in hand
+# The shift paths between the APB and the core registers lost up to
+# 0.08 ns from global to detailed routing.
 export HOLD_SLACK_MARGIN = 0.15
 export SKIP_REPORT_METRICS = 0
 
@@ -110,9 +114,10 @@ export POST_GLOBAL_ROUTE_TCL = $(here)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed route and finish
-# Repair runs once more on the extracted wires after the first route.
-# Decap cells break the kit's rule M1.b, so the rows are filled with plain
-# fill cells. Metal and active fill go into the GDS after the merge.
+# Repair runs once more on the extracted wires after the first route, and
+# the same hook places the fill cells, so the flow's own fill step is left
+# empty. Decap cells break the kit's rule M1.b, so only plain fill cells
+# are used. Metal and active fill go into the GDS after the merge.
 export POST_DETAIL_ROUTE_TCL = $(here)/post_detail_route.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export FILL_CELLS =
 export USE_FILL = 0

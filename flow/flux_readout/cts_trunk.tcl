@@ -1,10 +1,10 @@
 # Clock trunk of the top
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set step $::env(CTS_BUF_DISTANCE)
 
+# Centre of a box in um
 proc centre {box dbu} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
@@ -61,8 +61,9 @@ set east_x [expr {([lindex [dict get $pins u_partition_1] 1] + [lindex [dict get
 set centre_x [expr {($west_x + $east_x) / 2.0}]
 
 # Sort the sinks of the clock port
-# Memories, clock gates and the clock mux are held back and joined to the
-# finished tree at the arrival that each needs.
+# Memories, also those behind a clock gate, the clock gates and the clock
+# mux are held back and joined to the finished tree at the arrival that
+# each needs.
 set clock_port [$block findBTerm core_clk]
 set root [$clock_port getNet]
 set ::held_clock_pins {}

@@ -8,18 +8,14 @@ FILL = 22
 ACTIV = (1, 0)
 GATPOLY = (5, 0)
 CONT = (6, 0)
-NSD_BLOCK = (7, 21)
-PSD = (14, 0)
 TRANS = (26, 0)
-SALBLOCK = (28, 0)
 NWELL = (31, 0)
 NBULAY = (32, 0)
 METALS = [(8, 0), (10, 0), (30, 0), (50, 0), (67, 0)]
 
 # Tile, gap and clearance to other shapes, in um
-METAL_TILE = (3.0, 3.0, 1.2, 1.0)
-ACTIV_TILE = (3.4, 3.4, 1.6)
-GATPOLY_TILE = (5.0, 1.4, 3.6)
+METAL_TILE = (2.0, 2.0, 0.6, 0.6)
+ACTIV_TILE = (2.5, 2.5, 1.0)
 
 # Blocks keep their own fill; the top fills round them at this distance
 BLOCK_CLEARANCE = 3.0
@@ -39,7 +35,8 @@ def layer(pair):
     return layout.layer(pair[0], pair[1])
 
 
-# Find the blocks and the cells placed in the top
+# Find the blocks and the standard cells placed in the top
+# Vias are cells of the GDS too, and they do not count.
 blocks = pya.Region()
 cells = pya.Region()
 block_cells = []
@@ -48,7 +45,7 @@ for inst in top.each_inst():
     if name == "flux_partition" or name.startswith("RM_IHPSG13"):
         blocks.insert(inst.bbox())
         block_cells.append(inst.cell_index)
-    else:
+    elif name.startswith("sg13g2_"):
         cells.insert(inst.bbox())
 blocks.merge()
 cells.merge()
@@ -106,14 +103,6 @@ keepout = shapes(ACTIV).sized(um(0.42)) + shapes(GATPOLY).sized(um(1.1)) + shape
 device_area = area - cells.sized(um(1.0)) - keepout
 activ = tiles(device_area, width, height, gap)
 add(ACTIV, activ, "Activ")
-
-# Fill GatPoly in the same places, clear of the active fill too
-width, height, gap = GATPOLY_TILE
-keepout = shapes(ACTIV).sized(um(1.1)) + activ.sized(um(1.1)) + shapes(GATPOLY).sized(um(1.1)) \
-    + shapes(CONT).sized(um(1.1)) + shapes(PSD).sized(um(1.1)) + shapes(NSD_BLOCK).sized(um(1.1)) \
-    + shapes(SALBLOCK).sized(um(1.1)) + shapes(NWELL).sized(um(1.1)) + shapes(NBULAY).sized(um(1.1))
-gatpoly_area = area - cells.sized(um(1.1)) - keepout
-add(GATPOLY, tiles(gatpoly_area, width, height, gap), "GatPoly")
 
 layout.delete_layer(scratch_layer)
 layout.write(output, pya.SaveLayoutOptions())

@@ -103,7 +103,7 @@ if {$spine_h < 200.0 || $spine_h > 360.0} {
 set sram_gap [expr {5 * $row_h}]
 set fifo_x [snap [expr {$east_x + $partition_w - $sram_w}] $core_x0 $site_w down]
 set fifo_y [snap [expr {$spine_y1 - $sram_gap - $sram_h}] $core_y0 $row_h down]
-set capture_x [snap [expr {$channel_x0 - 4 * $halo_x - $sram_w}] $core_x0 $site_w down]
+set capture_x [snap [expr {$channel_x0 - 8 * $halo_x - $sram_w}] $core_x0 $site_w down]
 set capture_y [snap [expr {($spine_y0 + $spine_y1 - $sram_h) / 2.0}] $core_y0 $row_h down]
 set memories [list [list [lindex $event_fifo 0] $fifo_x $fifo_y R0] [list [lindex $capture 0] $capture_x $capture_y MX]]
 foreach memory $memories {

@@ -8,9 +8,9 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 # The spine's cells stand far apart, so pin access takes less of Metal2 and
 # Metal3 than in a full block, and the channels carry only wires.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.05
 

@@ -21,8 +21,8 @@ TOP_PARTITION_GDS ?= build/flux_partition/final/flux_partition.gds
 TOP_ORFS_VARIABLES = PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) \
   SDC_FILE=$(abspath $(TOP_FLOW_SDC))
 
-# Route with eight threads while the machine is nearly idle
-TOP_ROUTE_THREADS ?= $(shell awk '{ print ($$1 < 5 ? 8 : 4) }' /proc/loadavg)
+# Route on a fixed thread count, so that runs repeat exactly
+TOP_ROUTE_THREADS ?= $(ROUTE_THREADS)
 
 TOP_KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -41,11 +41,11 @@ $(eval $(call digest,$(TOP)/cts/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_SDC
 $(eval $(call digest,$(TOP)/grt/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
 	$(addprefix $(TOP_FLOW)/,pre_global_route.tcl post_global_route.tcl modes.tcl wire_rc.tcl layout.sdc layout_scan_shift.sdc),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/route/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
-	$(addprefix $(TOP_FLOW)/,post_detail_route.tcl modes.tcl layout.sdc layout_scan_shift.sdc),$(TOP_VERSIONS)))
+	$(addprefix $(TOP_FLOW)/,post_detail_route.tcl extraction.tcl modes.tcl layout.sdc layout_scan_shift.sdc),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/final/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_PARTITION_LEF) $(TOP_PARTITION_GDS) \
 	$(addprefix $(TOP_FLOW)/,fill.py image.tcl),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/timing_inputs.sha,$(TOP_SDC) $(TOP_PARTITION_LIBS) \
-	$(addprefix $(TOP_FLOW)/,stage_timing.tcl clock_report.tcl clock_common.tcl),$(TOP_VERSIONS)))
+	$(addprefix $(TOP_FLOW)/,stage_timing.tcl clock_report.tcl clock_common.tcl extraction.tcl),$(TOP_VERSIONS)))
 
 synth-top: $(TOP)/synth/flux_readout.v
 floorplan-top: $(TOP)/floorplan/flux_readout.def

@@ -19,12 +19,8 @@ switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extraction {
-    # Extracted wires reach the timer only through a SPEF file
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-    set spef [file rootname $::env(REPORT)].spef
-    write_spef $spef
-    read_spef $spef
+    source [file join [file dirname [info script]] extraction.tcl]
+    read_extraction [file rootname $::env(REPORT)] [dict create {} [dict get {slow 1.12 fast 0.88} $corner]]
   }
 }
 
