@@ -96,3 +96,54 @@ input_ns = [0.0, 10.0]
 name = "presetn"
 modes = ["scan_shift"]
 input_ns = [0.0, 10.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_test_control.u_core_reset.stage_1", "u_test_control.u_core_reset.stage_2"]
+modes = ["func", "mbist"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_test_control.u_apb_reset.stage_1", "u_test_control.u_apb_reset.stage_2"]
+modes = ["func", "mbist"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_control.u_core_reset.stage_2"]
+to = ["u_apb_bridge.u_core_ready_sync.stage_1"]
+reason = "the APB side sees whether the core domain is out of reset through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_run"]
+to = ["u_test_control.u_run_sync.stage_1"]
+reason = "the MBIST start pin is asynchronous to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_core_bridge.acknowledge"]
+reason = "four-phase request and acknowledge between pclk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_addr", "u_apb_bridge.request_wdata"]
+to = ["u_core_bridge.access_write", "u_core_bridge.access_addr", "u_core_bridge.access_wdata"]
+reason = "held while the request is high and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_bridge.response_rdata", "u_core_bridge.response_error"]
+to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "held while the acknowledge is high and taken once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_bridge.apb_prdata[5]"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "the end of a scan chain, read only in scan shift, where pclk is taken from core_clk"
