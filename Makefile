@@ -211,4 +211,5 @@ FORCE:
 
 # Landing checks
 include scripts/checks.mk
+include scripts/handoff.mk
 include tools/equivalence.mk

@@ -1,0 +1,28 @@
+# Hand-off views and the whole sign-off
+
+.PHONY: handoff signoff
+
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typ fast
+
+# Collect the views that an integrator of the top needs
+# The top's abstract, timing views and extracted wires are written one
+# corner a session, and the partition's views travel with them, since the
+# top's netlist instantiates the partition.
+handoff: gds-top
+	@echo "handoff: views of the top"
+	@mkdir -p $(HANDOFF)/flux_partition $(HANDOFF)/constraints
+	$(foreach corner,$(HANDOFF_CORNERS),$(call route_script,flow/flux_readout/handoff_views.tcl,$(HANDOFF)/views_$(corner).log,\
+	  DATABASE=$(TOP)/route/flux_readout.odb VIEWS=$(TOP_VIEWS) OUT=$(HANDOFF) CORNER=$(corner)) &&) true
+	cp $(TOP)/final/flux_readout.gds $(HANDOFF)/
+	cp constraints/flux_readout_*.sdc $(HANDOFF)/constraints/
+	cp $(PARTITION)/final/flux_partition.gds $(PARTITION)/final/flux_partition.def $(HANDOFF)/flux_partition/
+	cp $(TOP_VIEWS)/flux_partition.lef $(TOP_VIEWS)/flux_partition_*.lib $(TOP_VIEWS)/flux_partition_*.spef $(HANDOFF)/flux_partition/
+	$(call route_script,tools/write_netlist.tcl,$(HANDOFF)/partition_netlist.log,\
+	  DATABASE=$(PARTITION)/final/flux_partition.odb NETLIST=$(HANDOFF)/flux_partition/flux_partition.v)
+	@cd $(HANDOFF) && find . -type f ! -name '*.log' | sort | xargs sha256sum > MANIFEST
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
+
+# Rebuild both levels to GDS and run the sign-off command and the own checks
+signoff:
+	bash scripts/run_signoff.sh

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Whole sign-off of both levels
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+logs=build/signoff_logs
+mkdir -p "$logs"
+
+# Run one named step, keep its log, and count the outcome
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" >"$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s, last lines of $logs/$name.log:"
+    tail -n 40 "$logs/$name.log"
+  fi
+}
+
+# Run the sign-off command on one level; only SIGNOFF PASS passes
+# SIGNOFF_RECORD=1 adds the run to runs/signoff.csv.
+signoff_level() {
+  local name=$1 config=$2
+  local record=()
+  [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+  step "$name" bash -c "signoff run $config ${record[*]} --out build/signoff/$name | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
+}
+
+# Rebuild both levels to GDS and the hand-off views
+step flow make gds-partition views-partition gds-top handoff
+
+# Sign off the partition, then the top that holds it
+signoff_level partition signoff/flux_partition.toml
+signoff_level top signoff/flux_readout.toml
+
+# Own checks
+step model python3 model/test_flux_model.py
+step four_state tools/four_state.sh rtl
+step floorplan_check make check-floorplan-top
+step route_results make check-route
+step equivalence make equiv-partition equiv-top EQUIV_PARTITION_NETLIST=build/flux_partition/final/flux_partition.odb EQUIV_TOP_NETLIST=build/flux_readout/route/flux_readout.odb
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
