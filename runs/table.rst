@@ -108,3 +108,19 @@ Runs
      - not recorded
      - 0 router markers, 0 antenna faults
      - not recorded
+   * - top, own clock trunk, spine 219.24 um
+     - global route
+     - not run
+     - not run
+     - not run
+     - 68,213 tracks, failed
+     - not run
+     - not recorded
+   * - top, spine 321.30 um, capture memory mid-spine, channels cleared (commit 9716ffd, clean rebuild)
+     - detailed route, merged and filled GDS
+     - +0.240 func (router, slow, extracted)
+     - 0.000
+     - +0.035 (router, fast)
+     - 4 tracks (1 after repair)
+     - 0 router markers, 0 antenna faults; kit deck TM2.d, TM2Fil.c, metal1_pin_Offgrid
+     - 254,680
