@@ -30,6 +30,11 @@ sdc = ["constraints/flux_readout_scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/flux_readout_mbist.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset of the APB address is ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
