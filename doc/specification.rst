@@ -283,10 +283,11 @@ one channel (both lanes) every 30 cycles. The walk starts when the flux word
 of channel 127 has been written and takes 3,840 cycles, so it ends before the
 next period's burst. For each channel it reads word c and word 128+c, reads
 both lanes' ``H`` and the template word at each lane's tap (tap 0 for a lane
-without a record), and writes ``H`` and word 128+c back. A walk that has not
-finished when the next burst starts, which only an early ``sample_tuser``
-can cause, is ended there, and the channels it did not reach skip that
-period's sample. A period cut short before the flux word of channel 127
+without a record), and writes ``H`` and word 128+c back. The walk always
+ends before the next burst, because even an early ``sample_tuser`` brings
+sample 31 of channel 0 no sooner than 3,968 cycles later. Only an MBIST
+start ends a walk early, and the channels it did not reach skip that
+period's trigger. A period cut short before the flux word of channel 127
 starts no walk, so the trigger never sees its flux words. The walk is paced, so even a period in which every record
 closes makes events no faster than one per 15 cycles, against one per 16
 that the merge takes from each partition at full load. The queue of 16
