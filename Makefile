@@ -212,4 +212,5 @@ FORCE:
 # Landing checks
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/layout_checks.mk
 include tools/equivalence.mk

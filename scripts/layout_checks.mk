@@ -1,0 +1,114 @@
+# Layout checks across both levels
+
+.PHONY: check-layout check-flat-timing check-die check-flat-ir \
+	check-flat-timing-bad check-die-bad check-flat-ir-bad
+
+FLAT_TIMING := build/checks/flat_timing
+DIE_FIGURES := build/checks/die
+FLAT_IR := build/checks/flat_ir
+FLAT_MODES := func mbist scan_shift
+FLAT_CORNERS := slow fast
+
+# Name the built layouts by their full path
+# The flow's rules match these files only by their paths under build/, so a
+# check never starts the flow, and a missing layout stops make at once.
+CHECK_PARTITION := $(abspath build/flux_partition)
+CHECK_TOP := $(abspath build/flux_readout)
+CHECK_PARTITION_RUN ?= build/signoff/partition
+CHECK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_LEFS := $(CHECK_TECH_LEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(CHECK_PARTITION)/views/flux_partition.lef
+
+# Run every check, each to its end
+check-layout:
+	@status=0; for check in check-flat-timing check-die check-flat-ir; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; \
+	echo "layout checks: $$([ $$status = 0 ] && echo passed || echo FAILED)"; exit $$status
+
+# Write each level's netlist from its final database, with the top's wires
+# The flow's own netlist of the top leaves out the antenna diodes, whose pins
+# the extracted wires name.
+$(FLAT_TIMING)/flux_partition.v: $(CHECK_PARTITION)/final/flux_partition.odb scripts/flat_netlist.tcl
+	@mkdir -p $(@D)
+	$(call route_script,scripts/flat_netlist.tcl,$(@D)/flux_partition.log,DATABASE=$< NETLIST=$@)
+
+$(FLAT_TIMING)/flux_readout.v $(FLAT_TIMING)/flux_readout.spef &: $(CHECK_TOP)/final/flux_readout.odb \
+  scripts/flat_netlist.tcl
+	@mkdir -p $(FLAT_TIMING)
+	$(call route_script,scripts/flat_netlist.tcl,$(FLAT_TIMING)/flux_readout.log,DATABASE=$< \
+	  NETLIST=$(FLAT_TIMING)/flux_readout.v SPEF=$(FLAT_TIMING)/flux_readout.spef)
+
+FLAT_INPUTS := $(FLAT_TIMING)/flux_partition.v $(FLAT_TIMING)/flux_readout.v $(FLAT_TIMING)/flux_readout.spef
+
+# Time one mode at one corner: $(1) mode, $(2) corner, $(3) the partition's SPEF, $(4) report
+flat_session = $(call route_script,scripts/flat_timing.tcl,$(basename $(4)).log,MODE=$(1) CORNER=$(2) \
+	TOP_NETLIST=$(FLAT_TIMING)/flux_readout.v TOP_SPEF=$(FLAT_TIMING)/flux_readout.spef \
+	PARTITION_NETLIST=$(FLAT_TIMING)/flux_partition.v PARTITION_SPEF=$(3) REPORT=$(4))
+
+# Time one mode with the partition's wires of one corner, print the report
+# and keep a miss in status: $(1) mode, $(2) corner
+flat_check = echo "flat timing: $(1) at the $(2) corner"; \
+	{ $(call flat_session,$(1),$(2),$(CHECK_PARTITION)/final/timing.func.$(2).spef,$(FLAT_TIMING)/timing.$(1).$(2).txt) \
+	  && cat $(FLAT_TIMING)/timing.$(1).$(2).txt; } || status=1;
+
+# Time the flat design in every mode at both corners
+# The partition's SPEF files come from its timing reports, so one that is
+# older than its database stops the check.
+check-flat-timing: $(FLAT_INPUTS)
+	@$(foreach corner,$(FLAT_CORNERS),test $(CHECK_PARTITION)/final/timing.func.$(corner).spef \
+	  -nt $(CHECK_PARTITION)/final/flux_partition.odb \
+	  || { echo "flat timing: no $(corner) SPEF of the partition newer than its database"; exit 1; };)
+	@status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_check,$(mode),$(corner)))) \
+	echo "flat timing: $$([ $$status = 0 ] && echo passed || echo FAILED)"; exit $$status
+
+# Feed the partition's SPEF cut short after 100 nets, which must fail
+check-flat-timing-bad: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_TIMING)/bad
+	awk '/^\*D_NET/ && ++nets > 100 {exit} {print}' $(CHECK_PARTITION)/final/timing.func.slow.spef \
+	  > $(FLAT_TIMING)/bad/cut_short.spef
+	$(call flat_session,func,slow,$(FLAT_TIMING)/bad/cut_short.spef,$(FLAT_TIMING)/bad/timing.func.slow.txt)
+
+# Measure the die, the channels, and the partition's decap and spares
+DIE_INPUTS := $(CHECK_TOP)/place/flux_readout.def $(CHECK_TOP)/final/flux_readout.def \
+  $(CHECK_PARTITION)/final/flux_partition.def
+die_figures = python3 scripts/die_figures.py --top $(wordlist 1,2,$(DIE_INPUTS)) --partition $(1) --lef $(CHECK_LEFS) \
+	> $(2); status=$$?; cat $(2); exit $$status
+
+check-die: $(DIE_INPUTS)
+	@mkdir -p $(DIE_FIGURES)
+	@$(call die_figures,$(CHECK_PARTITION)/final/flux_partition.def,$(DIE_FIGURES)/figures.txt)
+
+# Feed a partition whose decap cells stand as fill cells, which must fail
+check-die-bad: $(DIE_INPUTS)
+	@mkdir -p $(DIE_FIGURES)/bad
+	sed 's/ sg13g2_decap_\([48]\) / sg13g2_fill_\1 /' $(CHECK_PARTITION)/final/flux_partition.def \
+	  > $(DIE_FIGURES)/bad/flux_partition.def
+	@$(call die_figures,$(DIE_FIGURES)/bad/flux_partition.def,$(DIE_FIGURES)/bad/figures.txt)
+
+# Run the sign-off drop analysis of the top
+# A run whose drop misses the top's own limit still serves, so only a run
+# that ends without a verdict stops here.
+$(FLAT_IR)/top/report.json: $(CHECK_TOP)/final/flux_readout.def $(abspath $(CHECK_PARTITION_RUN))/report.json
+	@mkdir -p $(FLAT_IR)
+	@echo "flat ir: the top's drop analysis, some minutes"
+	signoff run signoff/flux_readout.toml --only ir -j $(THREADS) --out $(@D) > $(FLAT_IR)/top.log 2>&1 \
+	  || grep -q "^SIGNOFF FAIL" $(FLAT_IR)/top.log || { tail -n 20 $(FLAT_IR)/top.log; false; }
+	@grep -h "drop/" $(FLAT_IR)/top.log
+
+# Add the partitions' TopMetal1 leg to both levels' drops
+flat_ir = python3 scripts/flat_ir.py --top-run $(FLAT_IR)/top --partition-run $(1) \
+	--partition-lef $(CHECK_PARTITION)/views/flux_partition.lef --tech-lef $(CHECK_TECH_LEF) > $(2); \
+	status=$$?; cat $(2); exit $$status
+
+check-flat-ir: $(FLAT_IR)/top/report.json
+	@$(call flat_ir,$(CHECK_PARTITION_RUN),$(FLAT_IR)/figures.txt)
+
+# Feed a partition run whose VDD analysis stops before its result, which must fail
+check-flat-ir-bad: $(FLAT_IR)/top/report.json
+	@mkdir -p $(FLAT_IR)/bad/ir $(FLAT_IR)/bad/power
+	cp $(CHECK_PARTITION_RUN)/ir/VSS.log $(FLAT_IR)/bad/ir/
+	cp $(CHECK_PARTITION_RUN)/power/instances.tsv $(FLAT_IR)/bad/power/
+	sed '/Worstcase IR drop/,$$d' $(CHECK_PARTITION_RUN)/ir/VDD.log > $(FLAT_IR)/bad/ir/VDD.log
+	@$(call flat_ir,$(FLAT_IR)/bad,$(FLAT_IR)/bad/figures.txt)
