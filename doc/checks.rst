@@ -41,7 +41,7 @@ file's name.
      - all of the above
      - each check runs to its end, and the target fails if any one fails
 
-The partition's sign-off run is ``build/signoff/full_partition_2`` unless
+The partition's sign-off run is ``build/signoff/partition``, which ``make signoff`` writes, unless
 you name another with ``CHECK_PARTITION_RUN``. Flat timing takes about half
 a minute, the die figures a few seconds, and the drop check some minutes
 for the top's own drop analysis, which is redone only when the top's final
