@@ -213,4 +213,5 @@ FORCE:
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/layout_checks.mk
+include tests/gate_checks.mk
 include tools/equivalence.mk

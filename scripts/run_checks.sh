@@ -39,7 +39,7 @@ step four_state tools/four_state.sh rtl
 signoff_step partition_function run signoff/flux_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_partition_function
 signoff_step top_function run signoff/flux_readout.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
-step flow make place-partition gds-partition views-partition place-top route-top
+step flow make place-partition gds-partition views-partition place-top route-top gds-top
 
 signoff_step partition_early run signoff/flux_partition.toml --early build/flux_partition/place/flux_partition.def --out build/signoff/ci_partition_early
 signoff_step top_early run signoff/flux_readout.toml --early build/flux_readout/place/flux_readout.def --out build/signoff/ci_top_early
@@ -48,6 +48,8 @@ step floorplan_check make check-floorplan-top
 
 step route_results make check-route
 
+step scan_shift make check-scan-shift
+step mbist_netlist make check-mbist-netlist
 step equivalence make equiv-partition equiv-top EQUIV_PARTITION_NETLIST=build/flux_partition/final/flux_partition.odb EQUIV_TOP_NETLIST=build/flux_readout/route/flux_readout.odb
 
 echo "failed steps: ${failures[*]:-none}"

@@ -48,6 +48,8 @@ step four_state tools/four_state.sh rtl
 step floorplan_check make check-floorplan-top
 step route_results make check-route
 step layout_checks make check-layout
+step scan_shift make check-scan-shift
+step mbist_netlist make check-mbist-netlist
 step equivalence make equiv-partition equiv-top EQUIV_PARTITION_NETLIST=build/flux_partition/final/flux_partition.odb EQUIV_TOP_NETLIST=build/flux_readout/route/flux_readout.odb
 
 echo "failed steps: ${failures[*]:-none}"

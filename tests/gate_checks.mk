@@ -1,0 +1,31 @@
+# Gate-level checks of the final netlists
+
+.PHONY: check-scan-shift check-scan-shift-timed check-scan-shift-fault check-mbist-netlist check-mbist-netlist-fault
+
+check-scan-shift:
+	tools/scan_shift.sh
+
+check-scan-shift-timed:
+	tools/scan_shift.sh --timed
+
+check-mbist-netlist:
+	tools/mbist_netlist.sh
+
+# Run each check on a broken copy, which it must fail
+# The scan copy drops one flop from the partition's chain 1 and ties a link
+# of top chain 6 low. The MBIST copy sticks one read data bit of the event
+# FIFO, which is bit 28 of MBIST_FAIL.
+check-scan-shift-fault:
+	@if tools/scan_shift.sh --fault; then echo "the scan shift check passed a broken netlist"; exit 1; fi
+	@awk '/^chain  1:/ && $$6 + 0 == $$4 - 1 {found = 1} END {exit !found}' build/gatecheck/scan_shift_fault/partition.log
+	@awk '/^chain +(1|5|9|13):/ && $$6 + 0 == $$4 - 1 {short++} /^chain  6:/ && $$6 == "none," {cut = 1} \
+	  END {exit !(short == 4 && cut)}' build/gatecheck/scan_shift_fault/top.log
+	@echo "scan shift check failed on the broken netlists, as it should"
+
+check-mbist-netlist-fault:
+	@if tools/mbist_netlist.sh --fault; then echo "the MBIST check passed a stuck bit"; exit 1; fi
+	@grep -q "register run: STATUS = 0000000., MBIST_FAIL = 10000000, mbist_done 1, mbist_fail 1" \
+	  build/gatecheck/mbist_netlist_fault/mbist.log
+	@grep -q "pin run: STATUS = 0000000., MBIST_FAIL = 10000000, mbist_done 1, mbist_fail 1" \
+	  build/gatecheck/mbist_netlist_fault/mbist.log
+	@echo "MBIST check failed on the stuck bit, as it should"
