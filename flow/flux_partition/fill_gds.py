@@ -70,11 +70,35 @@ keep_out = (region(5, 0) + region(6, 0)).sized(um(1.1)) + activ.sized(um(0.42)) 
 keep_out += band(region(31, 0), 1.0) + band(region(46, 21), 1.5) + region(1, 23)
 fill(outline - cells - keep_out, 1, 3.4, 3.4, 1.6, "FILL_ACTIV")
 
-# Fill TopMetal2, which the partition leaves to the top for its straps
-# The top must take this fill out over the partition when it adds its own
-# TopMetal2, or the two would meet.
+# Fill TopMetal2 between the bands of the top's supply straps
+# The bands are the hand-off rule of the partition. Their centres lie at
+# BAND_FIRST + k BAND_PITCH from the south edge of the outline, for k from 0
+# to BAND_COUNT - 1, symmetric about the midline, so that a copy placed MX
+# shows the same bands as one placed R0. The top puts one strap in every band
+# and its supply taps cross the gaps next to the outermost bands, so those
+# gaps stay free as well.
+BAND_FIRST = -0.26
+BAND_PITCH = 80.83
+BAND_COUNT = 17
+BAND_WIDTH = 35.0
+outline_box = top.bbox()
+height = outline_box.height() * layout.dbu
+band_last = BAND_FIRST + (BAND_COUNT - 1) * BAND_PITCH
+if abs(band_last - (height - BAND_FIRST)) > 0.001:
+    sys.exit(f"fill: bands from {BAND_FIRST} to {band_last:.3f} um are not symmetric in a height of {height:.3f} um")
+centres = [BAND_FIRST + k * BAND_PITCH for k in range(BAND_COUNT)]
+half = BAND_WIDTH / 2
+spans = [(centre - half, centre + half) for centre in centres]
+spans += [(centres[0] - half, centres[1] + half), (centres[-2] - half, centres[-1] + half)]
+bands = db.Region()
+for low, high in spans:
+    bands.insert(db.Box(outline_box.left, um(low), outline_box.right, um(high)))
+print(f"fill: TopMetal2 bands {BAND_WIDTH:.2f} um wide every {BAND_PITCH:.2f} um from y = {BAND_FIRST:.2f} um, "
+      f"{BAND_COUNT} of them")
+
+# Each gap between two bands takes four rows of tiles of 10 by 9 um.
 taken = region(134, 0) + region(134, 2)
-fill(outline - taken.sized(um(4.9)), 134, 5.0, 10.0, 3.0, "FILL_TOPMETAL2")
+fill(outline - bands - taken.sized(um(4.9)), 134, 10.0, 9.0, 3.0, "FILL_TOPMETAL2")
 
 options = db.SaveLayoutOptions()
 options.format = "GDS2"
