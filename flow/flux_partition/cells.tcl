@@ -47,9 +47,9 @@ puts $report [format "utilization %.1f%% of the core outside the macros" [expr {
 puts $report [format "utilization %.1f%% of the core with the macros" \
   [expr {100.0 * ($cell_area + $area(macro)) / $core_area}]]
 
-# Count the spares and find the point of the core farthest from one
-# The flop's tie cells are not spares. Clusters are taken by their outlines.
-set clusters {}
+# Count the spares
+# The flop's tie cells are not spares.
+set clusters [dict create]
 set spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_[0-9]+)_[0-9]+$} [$inst getName] -> cluster]} {
@@ -57,34 +57,94 @@ foreach inst [$block getInsts] {
   }
   incr spares
   set box [$inst getBBox]
-  set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[dict exists $clusters $cluster]} {
-    lassign [dict get $clusters $cluster] x0 y0 x1 y1
-    set outline [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  dict lappend clusters $cluster [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set outlines {}
+dict for {cluster boxes} $clusters {
+  set outline [list inf inf -inf -inf]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lassign $outline ox0 oy0 ox1 oy1
+    set outline [list [expr {min($ox0, $x0)}] [expr {min($oy0, $y0)}] [expr {max($ox1, $x1)}] [expr {max($oy1, $y1)}]]
   }
-  dict set clusters $cluster $outline
+  lappend outlines $outline $boxes
+}
+
+# Measure the distance from a point to the nearest spare
+# A cluster's outline is never farther than its cells, so the cells of a
+# cluster are only measured when its outline lies nearer than the best.
+proc nearest_spare {outlines x y} {
+  set best inf
+  foreach {outline boxes} $outlines {
+    lassign $outline x0 y0 x1 y1
+    if {hypot(max(0.0, $x0 - $x, $x - $x1), max(0.0, $y0 - $y, $y - $y1)) >= $best} {
+      continue
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set best [expr {min($best, hypot(max(0.0, $x0 - $x, $x - $x1), max(0.0, $y0 - $y, $y - $y1)))}]
+    }
+  }
+  return $best
+}
+
+# Find the point of the core farthest from a spare, to within 5 nm
+# Each square of a 10 um grid is judged by its centre, and no point of it
+# lies farther than the centre plus half its diagonal. Squares that could
+# still hold a point farther than the farthest centre are split in four.
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set squares {}
+for {set x $core_x0} {$x < $core_x1} {set x [expr {$x + 10.0}]} {
+  for {set y $core_y0} {$y < $core_y1} {set y [expr {$y + 10.0}]} {
+    set half_x [expr {(min($x + 10.0, $core_x1) - $x) / 2.0}]
+    set half_y [expr {(min($y + 10.0, $core_y1) - $y) / 2.0}]
+    lappend squares [list [expr {$x + $half_x}] [expr {$y + $half_y}] $half_x $half_y]
+  }
 }
 set farthest 0.0
-set where {0 0}
-set step [expr {10 * $dbu}]
-for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
-  for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
-    set nearest inf
-    foreach outline [dict values $clusters] {
-      lassign $outline x0 y0 x1 y1
-      set dx [expr {max(0, $x0 - $x, $x - $x1)}]
-      set dy [expr {max(0, $y0 - $y, $y - $y1)}]
-      set nearest [expr {min($nearest, hypot($dx, $dy))}]
-    }
-    if {$nearest > $farthest} {
-      set farthest $nearest
+set where [list $core_x0 $core_y0]
+set bound 0.0
+if {![llength $outlines]} {
+  set squares {}
+  set farthest inf
+}
+while {[llength $squares]} {
+  set judged {}
+  foreach square $squares {
+    lassign $square x y
+    set distance [nearest_spare $outlines $x $y]
+    if {$distance > $farthest} {
+      set farthest $distance
       set where [list $x $y]
     }
+    lappend judged $distance
   }
+  set split {}
+  foreach square $squares distance $judged {
+    lassign $square x y half_x half_y
+    set reach [expr {$distance + hypot($half_x, $half_y)}]
+    if {$reach <= $farthest + 0.005} {
+      set bound [expr {max($bound, $reach)}]
+      continue
+    }
+    set half_x [expr {$half_x / 2.0}]
+    set half_y [expr {$half_y / 2.0}]
+    foreach dx [list -$half_x $half_x] {
+      foreach dy [list -$half_y $half_y] {
+        lappend split [list [expr {$x + $dx}] [expr {$y + $dy}] $half_x $half_y]
+      }
+    }
+  }
+  set squares $split
 }
+set bound [expr {max($bound, $farthest)}]
 set instances [expr {$cells + $count(macro)}]
-puts $report [format "spares %d in %d clusters, %.2f%% of %d instances, farthest point %.2f um from one at (%.0f, %.0f)" \
-  $spares [dict size $clusters] [expr {100.0 * $spares / $instances}] $instances [expr {$farthest / $dbu}] \
-  [expr {[lindex $where 0] / double($dbu)}] [expr {[lindex $where 1] / double($dbu)}]]
+puts $report [format "spares %d in %d clusters, %.2f%% of %d instances" \
+  $spares [dict size $clusters] [expr {100.0 * $spares / $instances}] $instances]
+puts $report [format "farthest point of the core %.2f um from a spare at (%.2f, %.2f), every point within %.3f um" \
+  $farthest {*}$where $bound]
 close $report
