@@ -75,7 +75,9 @@
       "+test=host_access",
       "+test=mbist",
       "+test=capture",
-      "+test=review"
+      "+test=review",
+      "+test=quadrants",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -80,3 +80,9 @@ load_ff = 10
 [[retimed]]
 registers = ["u_phase_cordic_0.*", "lane_1.u_phase_cordic.*", "u_flux_cordic_0.*", "lane_1.u_flux_cordic.*"]
 reason = "synthesis merges and rewrites the CORDIC stage registers; the equivalence check of the routed netlist proves the partition equal to the RTL"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "event_queue"
+text = ["end else if (drop_total > PENDING_MAX) begin"]
+reason = "the pending drop count never passes 17 against a limit of 63: a flush adds at most 16 once per MBIST start, and a full queue adds one a cycle while one a cycle is paid out"

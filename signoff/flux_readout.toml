@@ -152,3 +152,24 @@ from = ["u_apb_bridge.apb_prdata[5]"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
 reason = "the end of a scan chain, read only in scan shift, where pclk is taken from core_clk"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "apb_bridge"
+text = ["default: begin"]
+reason = "the state register holds one of its three encodings from reset on, so the fourth code that this arm catches never occurs"
+
+[[coverage.exclude]]
+module = "core_bridge"
+text = ["default: begin"]
+reason = "the state register holds one of its five encodings from reset on, so the three unused codes that this arm catches never occur"
+
+[[coverage.exclude]]
+module = "mbist_controller"
+text = ["default: begin"]
+reason = "the state register holds one of its five encodings from reset on, so the three unused codes that this arm catches never occur"
+
+[[coverage.exclude]]
+module = "event_queue"
+text = ["end else if (drop_total > PENDING_MAX) begin"]
+reason = "the pending drop count never passes 17 against a limit of 63: a flush adds at most 16 once per MBIST start, and a full queue adds one a cycle while one a cycle is paid out"

@@ -221,4 +221,16 @@ package flux_bench_pkg;
     return {16'(q), 16'(i)};
   endfunction
 
+  // samples on the axes, at full scale and around the origin, as {Q, I}
+  localparam logic [31:0] EDGE_SAMPLES [12] = '{
+    {16'sd0,      -16'sd32768}, {-16'sd32768, -16'sd32768}, {16'sd32767,  -16'sd32768},
+    {-16'sd32768, 16'sd0},      {16'sd0,      16'sd0},      {16'sd0,      -16'sd1},
+    {-16'sd1,     -16'sd1},     {16'sd1,      -16'sd1},     {-16'sd32768, 16'sd32767},
+    {16'sd1,      -16'sd20000}, {-16'sd1,     -16'sd20000}, {16'sd32767,  16'sd0}
+  };
+
+  function automatic logic [31:0] edge_sample(int n);
+    return EDGE_SAMPLES[n % 12];
+  endfunction
+
 endpackage

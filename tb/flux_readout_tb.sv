@@ -107,10 +107,12 @@ module flux_readout_tb;
   end
 
   // pclk is asynchronous, so start it at an odd phase
+  // In test mode the APB domain runs on core_clk, so the APB master follows core_clk there.
   initial begin
     pclk = 1'b0;
     #7.3;
-    forever #10.0 pclk = ~pclk;
+    if (test_mode) forever @(core_clk) pclk = core_clk;
+    else forever #10.0 pclk = ~pclk;
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -471,6 +473,8 @@ module flux_readout_tb;
   int  gen_quanta [4];
   bit  gen_idle_tuser;
   bit  gen_idle_tuser_high;
+  bit  gen_edge;
+  int  left_samples[2];
   int  schedule_length[4][64];
   bit  schedule_tuser [4][64];
 
@@ -545,6 +549,8 @@ module flux_readout_tb;
         data[64 * p + 32 * l +: 32] = resonator_sample(channel_flux(p, l, c, gen_period[p]),
                                                        gen_quanta[p], k, swing,
                                                        amplitude[p][l][c]);
+        if (gen_edge && c % 8 == 5) data[64 * p + 32 * l +: 32] = edge_sample(k + c / 8 + 5 * l);
+        if (data[64 * p + 32 * l + 15]) left_samples[l]++;
       end
       gen_beat[p]++;
       if (gen_beat[p] >= gen_length[p]) begin
@@ -1433,9 +1439,67 @@ module flux_readout_tb;
     for (int p = 0; p < 4; p++) check_partition_registers(p);
     reg_expect(ADDR_CAPTURE_POST, 32'd300, "CAPTURE_POST after presetn");
     reg_expect(ADDR_ID, ID_VALUE, "ID");
-    wait_beat(0, 2, 200);
+
+    // presetn while a sum read waits for the sample-0 beats
+    while (gen_beat[0] < 1000 || gen_beat[0] > 3000) @(posedge core_clk);
+    note($sformatf("apb_reset: presetn over a sum read waiting at beat %0d", gen_beat[0]));
+    begin
+      int          period;
+      logic [31:0] value;
+      bit          error, aborted;
+      period = gen_period[0];
+      align_pclk();
+      fork
+        begin
+          apb_transfer(1'b0, sum_address(2, 1, 77, 1), '0, value, error, aborted);
+          if (!aborted) fail($sformatf("waiting sum read completed through presetn with %08h", value));
+        end
+        begin
+          #2000.0;
+          presetn_pulse(100.0);
+        end
+      join
+      align_pclk();
+      check_sum(2, 1, 77, 1);
+      check_sum(1, 0, 76, 0);
+      if (gen_period[0] != period + 1) fail("bench: the sum reads after presetn missed the next period");
+      wait_beat(0, period + 2, 200);
+    end
     finish_stream("apb_reset", 1000);
     check_period_count();
+
+    // presetn swept over sum and template reads that the partitions serve at once
+    note("apb_reset: presetn swept over partition sum and template reads with no stream");
+    for (int p = 0; p < 4; p++) reg_write(template_address(p, p % 2, 10 + p), random_template());
+    for (int step = 0; step < 64; step++) begin
+      int          p, channel;
+      bit          template_read;
+      logic [15:0] address;
+      logic [31:0] value, expected;
+      bit          error, aborted;
+      p = step % 4;
+      template_read = (step / 4) % 2 == 1;
+      channel = (5 * step) % CHANNELS;
+      address = template_read ? template_address(p, p % 2, 10 + p) : sum_address(p, step % 2, channel, 0);
+      expected = template_read ? template_word[p][p % 2][10 + p] : done_i[p][step % 2][channel];
+      align_pclk();
+      fork
+        begin
+          apb_transfer(1'b0, address, '0, value, error, aborted);
+          if (!aborted && (error || value !== expected))
+            fail($sformatf("presetn step %0d: read %04h before the reset gave pslverr %0b data %08h, expected %08h",
+                           step, address, error, value, expected));
+        end
+        begin
+          #(real'(step) * 2.5 + 0.7);
+          presetn_pulse(100.0);
+        end
+      join
+      align_pclk();
+      if (template_read) check_template(p, p % 2, 10 + p);
+      else check_sum(p, step % 2, channel, 0);
+      reg_expect(ADDR_SCRATCH, 32'd0, "SCRATCH after presetn");
+    end
   endtask
 
   // random register traffic for the random-state runs
@@ -2048,6 +2112,30 @@ module flux_readout_tb;
     wait_beat(0, 7, 300);
     check_capture_status(3'b100, 3'b100, "done after an event");
     check_capture_words("capture after an event");
+
+    // ARM and TRIGGER in one write
+    note("capture: ARM and TRIGGER together, then CAPTURE_POST 0");
+    reg_write(ADDR_CAPTURE_SELECT, {22'd0, 2'd1, 1'b0, 7'd9});
+    reg_write(ADDR_CAPTURE_POST, 32'd2);
+    reg_write(ADDR_CAPTURE_CTRL, 32'd3);
+    check_capture_status(3'b010, 3'b110, "armed and triggered in one write");
+    wait_beat(0, 9, 600);
+    check_capture_status(3'b100, 3'b100, "done two samples after ARM and TRIGGER");
+    check_capture_words("capture after ARM and TRIGGER");
+
+    // no sample after the trigger: done at once, and a later TRIGGER is ignored
+    reg_write(ADDR_CAPTURE_POST, 32'd0);
+    reg_write(ADDR_CAPTURE_CTRL, 32'd1);
+    check_capture_status(3'b001, 3'b111, "armed with CAPTURE_POST 0");
+    wait_beat(0, 10, 600);
+    reg_write(ADDR_CAPTURE_CTRL, 32'd2);
+    check_capture_status(3'b110, 3'b110, "triggered with CAPTURE_POST 0");
+    wait_beat(0, 11, 600);
+    reg_write(ADDR_CAPTURE_CTRL, 32'd2);
+    check_capture_status(3'b110, 3'b110, "TRIGGER after done");
+    check_capture_words("capture with CAPTURE_POST 0");
+    reg_write(ADDR_CAPTURE_CTRL, 32'd3);
+    check_capture_status(3'b110, 3'b110, "ARM and TRIGGER with CAPTURE_POST 0");
     finish_stream("capture", 3000);
     expect_all_delivered("capture");
   endtask
@@ -2167,6 +2255,96 @@ module flux_readout_tb;
     check_period_count();
   endtask
 
+  // 11: phases all round the circle, and samples on the axes and at full scale
+  task automatic test_quadrants();
+    int ramp_quanta[4] = '{1, 7, 3, 4};
+    bit sets[4] = '{1, 0, 0, 1};
+
+    note("quadrants: sample phases over the whole circle, every eighth channel on the axes");
+    configure_all(ramp_quanta, 600, 1'b1, 1, sets);
+    load_all_templates(2);
+    setup_channels(300, 4, 0.2, 0.5);
+    swing = 0.47;
+    gen_edge = 1'b1;
+    ramp_auto = 1'b1;
+    stream_start_all(2);
+    report_periods(0, 0, 2);
+
+    // sums of the left half plane, read back in the sample-0 beats
+    wait_beat(0, 2, 1500);
+    for (int p = 0; p < 4; p++) begin
+      check_sum(p, 1, 5 + 8 * p, p % 2);
+      check_sum(p, 0, 21 + 8 * p, 1 - p % 2);
+    end
+    report_periods(0, 3, 6);
+    wait_beat(0, 6, 3990);
+    finish_stream("quadrants", 3000);
+    note($sformatf("quadrants: %0d and %0d samples with I < 0 in lanes 0 and 1, %0d events",
+                   left_samples[0], left_samples[1], events_generated));
+    if (left_samples[0] == 0 || left_samples[1] == 0)
+      fail("bench: a lane saw no sample in the left half plane");
+    if (events_generated == 0) fail("bench: the quadrants run closed no record");
+    expect_all_delivered("quadrants");
+    check_period_count();
+  endtask
+
+  // 12: test clocking with scan_en low, so the APB domain runs on core_clk and the resets act directly
+  task automatic test_test_mode();
+    int          ramp_quanta[4] = '{2, 5, 1, 3};
+    bit          sets[4] = '{0, 1, 1, 0};
+    logic [31:0] value;
+
+    note("test_mode: registers on core_clk, a stream with records, and resets without synchronizers");
+    reg_expect(ADDR_ID, ID_VALUE, "ID in test mode");
+    reg_write(ADDR_SCRATCH, 32'h7E57_0001);
+    reg_expect(ADDR_SCRATCH, 32'h7E57_0001, "SCRATCH in test mode");
+    check_reset_values("in test mode");
+    configure_all(ramp_quanta, 450, 1'b1, 0, sets);
+    load_all_templates(1);
+    setup_channels(400, 4, 0.2, 0.4);
+    ramp_auto = 1'b1;
+    stream_start_all(2);
+    report_periods(0, 0, 5);
+    wait_beat(0, 5, 3990);
+    finish_stream("test_mode", 3000);
+    if (events_generated == 0) fail("bench: the test_mode run closed no record");
+    expect_all_delivered("test_mode");
+    check_period_count();
+
+    // core_rst_n alone acts at once and is released at once
+    ramp_auto = 1'b0;
+    align_pclk();
+    core_reset_assert();
+    wait_cycles(2);
+    reg_expect_error(1'b0, partition_base(1) + OFFSET_TRIGGER, 4, "in core reset in test mode");
+    #100.0;
+    align_pclk();
+    core_reset_release();
+    wait_cycles(8);
+    reg_read(ADDR_STATUS, value);
+    if (value[3] != 1'b1) fail($sformatf("STATUS %08h shows no clear walk right after a core reset in test mode", value));
+    wait_cycles(300);
+    check_reset_values("after a core reset in test mode");
+    reg_expect(ADDR_SCRATCH, 32'h7E57_0001, "SCRATCH after a core reset in test mode");
+
+    // presetn alone
+    reg_write(ADDR_CAPTURE_POST, 32'd99);
+    align_pclk();
+    presetn_pulse(100.0);
+    align_pclk();
+    reg_expect(ADDR_SCRATCH, 32'd0, "SCRATCH after presetn in test mode");
+    reg_expect(ADDR_CAPTURE_POST, 32'd99, "CAPTURE_POST after presetn in test mode");
+
+    // the stream after the resets
+    configure_all(ramp_quanta, 300, 1'b0, 0, sets);
+    ramp_auto = 1'b1;
+    wait_release_accept();
+    stream_start_all(1);
+    wait_beat(0, 1, 400);
+    finish_stream("test_mode after the resets", 1000);
+    check_period_count();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":     test_workload();
@@ -2179,6 +2357,8 @@ module flux_readout_tb;
       "mbist":        test_mbist();
       "capture":      test_capture();
       "review":       test_review();
+      "quadrants":    test_quadrants();
+      "test_mode":    test_test_mode();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2250,6 +2430,8 @@ module flux_readout_tb;
     ramp_level = 1'b0;
     gen_idle_tuser = 1'b0;
     gen_idle_tuser_high = 1'b0;
+    gen_edge = 1'b0;
+    left_samples = '{0, 0};
     for (int p = 0; p < 4; p++) begin
       gen_enable[p] = 1'b0;
       gen_restart[p] = 1'b0;
@@ -2289,6 +2471,7 @@ module flux_readout_tb;
     bench_key = BENCH_KEY;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_mode = test_name == "test_mode";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = 2000;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20);
