@@ -12,6 +12,7 @@ TRANS = (26, 0)
 NWELL = (31, 0)
 NBULAY = (32, 0)
 METALS = [(8, 0), (10, 0), (30, 0), (50, 0), (67, 0)]
+TOPMETAL2 = (134, 0)
 
 # Tile, gap and clearance to other shapes, in um
 METAL_TILE = (2.0, 2.0, 0.6, 0.6)
@@ -87,6 +88,19 @@ def add(pair, region, label):
     top.shapes(layout.layer(pair[0], FILL)).insert(region)
     print(f"fill: {label} {region.count()} tiles, {region.area() * dbu * dbu / 1e6:.4f} mm2")
 
+
+# Check the partitions' TopMetal2 fill against the top's straps
+# The straps must keep to the bands that the partitions leave free. Fill
+# closer to them than 3 um breaks the kit's rule TM2Fil.c, which its deck
+# reports only after most of an hour.
+top_tm2 = shapes(TOPMETAL2)
+block_fill = pya.Region(pya.RecursiveShapeIterator(layout, top, layout.layer(TOPMETAL2[0], FILL)))
+close = block_fill.interacting(top_tm2.sized(um(3.0) - 1))
+coverage = (top_tm2 + block_fill).area() / outline.area()
+print(f"fill: TopMetal2 covers {100 * coverage:.2f} % of the die, "
+      f"{close.count()} of {block_fill.count()} block fill shapes closer than 3 um to the top's TopMetal2")
+if close.count():
+    raise RuntimeError(f"fill: block TopMetal2 fill within 3 um of the top's TopMetal2, first at {close[0].bbox()}")
 
 # Fill the metals clear of the top's own wires
 width, height, gap, clearance = METAL_TILE

@@ -32,28 +32,16 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Size the TopMetal2 straps so that one strap bridges each spine edge
-# The partitions' TopMetal1 pins stop short of their pin edge, and the
-# spine's TopMetal1 may not enter a partition, so a strap of the usual width
-# would feed the spine only through the narrow channels. One VSS strap
-# straddles one edge of the spine and one VDD strap the other, each wide
-# enough to land vias on the pins on one side and on the spine's
-# straps on the other. The pitch is the shortest that places both and keeps
-# TopMetal2 at two thirds of the area at most.
+# Find the rows of partitions and the reach of their supply pins
 set dbu [$block getDbUnitsPerMicron]
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set spine_y0 0
-set spine_y1 1e9
+set rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "flux_partition"} continue
   set master [$inst getMaster]
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set spine_y0 [expr {max($spine_y0, [$box yMax] / double($dbu))}]
-  } else {
-    set spine_y1 [expr {min($spine_y1, [$box yMin] / double($dbu))}]
-  }
+  dict set rows [expr {[[$inst getBBox] yMin] / double($dbu)}] [$inst getOrient]
 }
+set partition_h [expr {[$master getHeight] / double($dbu)}]
 set pin_top 0
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] ni {POWER GROUND}} continue
@@ -65,41 +53,46 @@ foreach mterm [$master getMTerms] {
     }
   }
 }
-set pin_gap [expr {([$master getHeight] - $pin_top) / double($dbu)}]
-set on_pins 3.0
-set on_spine 7.0
-set strap_w [expr {$pin_gap + $on_pins + $on_spine}]
-set south_bridge [expr {$spine_y0 - $pin_gap - $on_pins}]
-set north_bridge [expr {$spine_y1 - $on_spine}]
-set span [expr {$north_bridge - $south_bridge}]
-set strap_pitch [expr {ceil(2.0 * $strap_w / 0.66 * 100.0) / 100.0}]
-while {1} {
-  set apart [expr {fmod($span, $strap_pitch)}]
-  if {min($apart, $strap_pitch - $apart) >= $strap_w + 2.0} break
-  set strap_pitch [expr {$strap_pitch + 0.01}]
-}
+set pin_gap [expr {$partition_h - $pin_top / double($dbu)}]
 
-# Start the pattern at whichever bridge leaves the shorter gap to the other
-# The offset counts to the middle of the first strap.
-if {$apart <= $strap_pitch / 2.0} {
-  set first $south_bridge
-  set strap_spacing [expr {$apart - $strap_w}]
-} else {
-  set first $north_bridge
-  set strap_spacing [expr {$strap_pitch - $apart - $strap_w}]
+# Take the bands of the partition's hand-off rule
+# The partition keeps its TopMetal2 fill out of 17 bands, 35 um wide, whose
+# centres lie 80.83 um apart, the first 0.26 um below its south edge. The
+# bands are symmetric about its midline, so the R0 and MX rows see the same
+# ones. Each band takes one strap with 3.5 um to the fill on either side. The outermost
+# strap at the pin edge reaches into the spine and feeds the spine's
+# TopMetal1 straps, and the one at the far edge takes the supply taps.
+set band_first -0.26
+set band_pitch 80.83
+set band_count 17
+set band_width 35.0
+set strap_w [expr {$band_width - 2 * 3.5}]
+set on_pins [expr {$band_first + $strap_w / 2.0 - $pin_gap}]
+if {$on_pins < 2.0} {
+  error [format "pdn: the outermost straps cross the partitions' supply pins by %.2f um only" $on_pins]
 }
-set strap_offset [expr {fmod($first + $strap_w / 2.0 - $core_y0, $strap_pitch)}]
-puts [format "pdn: TopMetal2 straps %.2f um wide every %.2f um, bridges at y = %.2f and %.2f" \
-  $strap_w $strap_pitch $south_bridge $north_bridge]
+puts [format "pdn: TopMetal2 straps %.2f um wide every %.2f um in each row of partitions, %.2f um over the pin ends" \
+  $strap_w $band_pitch $on_pins]
 
-# Build the spine's grid and the TopMetal2 straps across the whole core
-# TopMetal2 carries supply only. Its straps run east and west over the
-# partitions as well, where TopMetal1 belongs to the partitions' own grid.
+# Build the spine's grid and the straps over both rows
+# TopMetal2 carries supply only. Each row gets its own set of straps, so the
+# spine's height need not be a multiple of the band pitch. The south row
+# starts with VSS and the north row with VDD, so that the straps at the two
+# spine edges carry one net each. Nets alternate from band to band, and the
+# offset counts to the middle of a strap.
 define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 6.0 -pitch 20.0 -offset 8.0
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_w -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset
+dict for {row_y orient} $rows {
+  set nets [expr {$orient eq "R0" ? {VSS VDD} : {VDD VSS}}]
+  foreach net $nets first {0 1} count [list [expr {($band_count + 1) / 2}] [expr {$band_count / 2}]] {
+    set offset [expr {$row_y + $band_first + $first * $band_pitch - $core_y0}]
+    add_pdn_stripe -grid core -layer TopMetal2 -nets $net -width $strap_w -pitch [expr {2.0 * $band_pitch}] \
+      -offset $offset -number_of_straps $count
+  }
+  puts [format "pdn: row at y = %.2f, %s, straps from y = %.2f, %s first" \
+    $row_y $orient [expr {$row_y + $band_first}] [lindex $nets 0]]
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -8,6 +8,11 @@ set tm2 [$tech findLayer TopMetal2]
 set tap_w [expr {round(10.0 * $dbu)}]
 set gap [expr {round(3.0 * $dbu)}]
 
+# Widen each tap's stub beyond its pin
+# A stub as narrow as the pin took about a third of the static drop, since
+# every stub carries a fifth of its net's current for up to 130 um.
+set stub_w [expr {round(28.0 * $dbu)}]
+
 # Take the spine's TopMetal1 straps off the partitions and the channels
 # TopMetal1 over a partition belongs to its own grid, and the straps that
 # miss its pins would otherwise cross it. The channels hold no rows, and
@@ -86,6 +91,79 @@ foreach outline $outlines {
 }
 puts "pdn_finish: $trimmed TopMetal1 straps taken off the partitions and channels"
 
+# Move the narrow TopMetal2 strips along the core's edges clear of the straps
+# The grid builder joins the TopMetal1 stubs in the halo beyond each row of
+# partitions by a strip 2 um wide. Beside the south row's outermost strap it
+# stands 4.76 um off, where the kit asks for 5 um next to a wide strap
+# (TM2.bR), so such a strip moves away from the strap, with its vias. Taking
+# the strips out instead left the halo's cells on the rails alone, and the
+# drop there rose to 2.3 %.
+set strip_max [expr {round(10.0 * $dbu)}]
+set clear [expr {round(5.5 * $dbu)}]
+set wide {}
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tm2 && [$box getDY] >= $strip_max} {
+        lappend wide [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set moved 0
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    set strips {}
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm2 || [$box getDY] >= $strip_max} continue
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      set shift 0
+      foreach strap $wide {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx1 <= $x0 || $sx0 >= $x1} continue
+        if {$sy0 >= $y1 && $sy0 - $y1 < $clear} {
+          set shift [expr {$sy0 - $y1 - $clear}]
+        } elseif {$sy1 <= $y0 && $y0 - $sy1 < $clear} {
+          set shift [expr {$clear - ($y0 - $sy1)}]
+        }
+      }
+      if {$shift != 0} {
+        lappend strips [list $box $x0 $y0 $x1 $y1 $shift]
+      }
+    }
+    if {![llength $strips]} continue
+
+    # Move the vias that land on a strip, then the strip
+    foreach via_box [$wire getWires] {
+      if {![$via_box isVia] || [lindex [via_layers $via_box] 1] ne "TopMetal2"} continue
+      foreach strip $strips {
+        lassign $strip box x0 y0 x1 y1 shift
+        if {[$via_box xMin] < $x0 || [$via_box xMax] > $x1 || [$via_box yMin] < $y0 || [$via_box yMax] > $y1} continue
+        set via [$via_box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$via_box getTechVia]
+        }
+        lassign [$via_box getViaXY] via_x via_y
+        set via_shape [$via_box getWireShapeType]
+        odb::dbSBox_destroy $via_box
+        odb::dbSBox_create $wire $via $via_x [expr {$via_y + $shift}] $via_shape
+        break
+      }
+    }
+    foreach strip $strips {
+      lassign $strip box x0 y0 x1 y1 shift
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $wire $tm2 $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}] $shape
+      incr moved
+    }
+  }
+}
+puts "pdn_finish: $moved narrow TopMetal2 strips moved 5.5 um clear of the straps"
+
 # Tap k stands at k sixths of the die width, VDD and VSS alternating
 # North: VDD at 1, 3 and 5, VSS at 2 and 4. South: the other way round.
 set taps {}
@@ -161,8 +239,8 @@ foreach tap $taps {
   lassign $tap edge name x
   set net [$block findNet $name]
   set other [$block findNet [expr {$name eq "VDD" ? "VSS" : "VDD"}]]
-  set x0 [expr {$x - $tap_w / 2}]
-  set x1 [expr {$x + $tap_w / 2}]
+  set x0 [expr {$x - $stub_w / 2}]
+  set x1 [expr {$x + $stub_w / 2}]
 
   # Reach the nearest strap of the tap's own net that crosses the
   # partitions' supply pins
@@ -205,15 +283,17 @@ foreach tap $taps {
     $term setSpecial
   }
   set pin [odb::dbBPin_create $term]
+  set pin_x0 [expr {$x - $tap_w / 2}]
+  set pin_x1 [expr {$x + $tap_w / 2}]
   if {$edge eq "north"} {
-    odb::dbBox_create $pin $tm2 $x0 [expr {$y1 - $tap_w}] $x1 $y1
+    odb::dbBox_create $pin $tm2 $pin_x0 [expr {$y1 - $tap_w}] $pin_x1 $y1
   } else {
-    odb::dbBox_create $pin $tm2 $x0 $y0 $x1 [expr {$y0 + $tap_w}]
+    odb::dbBox_create $pin $tm2 $pin_x0 $y0 $pin_x1 [expr {$y0 + $tap_w}]
   }
   $pin setPlacementStatus FIRM
-  puts [format "pdn_finish: %s tap on the %s edge at (%.2f, %.2f) on TopMetal2, %.1f um wide" \
+  puts [format "pdn_finish: %s tap on the %s edge at (%.2f, %.2f) on TopMetal2, pin %.1f um and stub %.1f um wide" \
     $name $edge [expr {$x / double($dbu)}] [expr {($edge eq "north" ? $y1 : $y0) / double($dbu)}] \
-    [expr {$tap_w / double($dbu)}]]
+    [expr {$tap_w / double($dbu)}] [expr {$stub_w / double($dbu)}]]
 }
 
 # Check that each rail holds together

@@ -1,6 +1,6 @@
 # Top build rules
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top check-floorplan-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top check-floorplan-top drc-top
 
 TOP := build/flux_readout
 TOP_FLOW := flow/flux_readout
@@ -199,3 +199,12 @@ $(TOP)/final/flux_readout.png: $(TOP)/final/flux_readout.gds $(TOP)/image_inputs
 	  IMAGE_LEFS="$(TOP_KIT_LEFS) $(TOP_PARTITION_LEF)" \
 	  openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP)/final/image.log 2>&1 \
 	  || { tail -n 20 $(TOP)/final/image.log; false; }
+
+# Run the kit's DRC deck on the merged GDS
+# The main rules and the density rules take about 50 minutes on four
+# workers. The extra rules are left out, as at a release of this size.
+drc-top: $(TOP)/final/flux_readout.gds
+	@echo "flow: kit's DRC deck on the top GDS"
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< --topcell=flux_readout \
+	  --run_dir=$(TOP)/final/drc --mp=$(THREADS) --density_thr=1 --disable_extra_rules > $(TOP)/final/drc.log 2>&1 \
+	  || { grep -h "Violated rules" $(TOP)/final/drc.log; false; }
