@@ -62,7 +62,9 @@ read_spef $top_spef
 file delete $top_spef
 
 # Count the drivers that carry no wires
-# The spare gates' outputs are on no net, so only drivers of a net count.
+# The spare gates' outputs are on no net, and a buffer that repair left
+# without loads drives a net of one pin, so only drivers of a net with a
+# load count.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
@@ -74,7 +76,8 @@ foreach line [split $text \n] {
   if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
-  if {[llength [get_nets -quiet -of_objects [get_pins $name]]]} {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     incr unannotated
   } else {
     incr open_outputs
@@ -99,7 +102,7 @@ proc ns {seconds} {
 }
 
 judge [expr {$unannotated == 0 && $partial == 0}] \
-  "every driver of a net carries extracted wires ($unannotated without, $partial in part, $open_outputs on no net)"
+  "every driver of a net carries extracted wires ($unannotated without, $partial in part, $open_outputs on no net or driving nothing)"
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 foreach {kind slack} [list setup $setup hold $hold] {
