@@ -148,10 +148,10 @@ reason = "held while the acknowledge is high and taken once the synchronized ack
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_bridge.apb_prdata[5]"]
+from = ["u_apb_bridge.*"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
-reason = "the end of a scan chain, read only in scan shift, where pclk is taken from core_clk"
+reason = "a scan chain that ends on an APB register, read only in scan shift, where pclk is taken from core_clk; which register ends it follows from the stitch by location"
 
 # Coverage exclusions
 [[coverage.exclude]]
