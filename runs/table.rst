@@ -124,3 +124,19 @@ Runs
      - 4 tracks (1 after repair)
      - 0 router markers, 0 antenna faults; kit deck TM2.d, TM2Fil.c, metal1_pin_Offgrid
      - 254,680
+   * - partition, TopMetal2 bands left free, spares within 150 um measured exactly (sign-off run 3, commit a52aefa)
+     - GDS and views, whole sign-off run
+     - +0.434 (sign-off)
+     - 0.000
+     - +0.054 (sign-off, fast)
+     - not recorded
+     - 0 router markers, sign-off DRC and density clean
+     - 824,400
+   * - top, banded TopMetal2 straps, 28 um tap stubs, on the rebuilt partition
+     - detailed route, merged and filled GDS
+     - +0.271 func (router, slow, extracted), +0.155 flat
+     - 0.000
+     - +0.034 (router, fast), +0.032 flat
+     - 2 tracks on 2 gcell edges, none short of tracks
+     - 0 router markers, 0 antenna faults
+     - 261,239 (top cells in the final DEF)

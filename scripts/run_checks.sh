@@ -36,8 +36,8 @@ signoff_step() {
 step model python3 model/test_flux_model.py
 step four_state tools/four_state.sh rtl
 
-signoff_step partition_function run signoff/flux_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_partition_function
-signoff_step top_function run signoff/flux_readout.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+signoff_step partition_function run signoff/flux_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_partition_function
+signoff_step top_function run signoff/flux_readout.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
 step flow make place-partition gds-partition views-partition place-top route-top gds-top
 
