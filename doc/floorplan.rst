@@ -127,30 +127,66 @@ signals on Metal2 to TopMetal1.
 Power grid
 ----------
 
-TopMetal2 carries supply only. Its straps run east and west over the whole
-core, partitions included, and a macro grid joins them by vias to the
-partitions' TopMetal1 supply pins. The spine has Metal1 rails and TopMetal1
-straps (4 um, one pair every 20 um), which are kept off the partitions,
-since TopMetal1 there belongs to the partitions' own grid, and off the
-channels and the 30 um of spine under their mouths, whose wires need the
-tracks that the straps' via stacks take. Each memory's supply pins
-(``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright on Metal4 and are
-crossed by Metal5 stripes that join the spine's TopMetal1 straps.
+TopMetal2 carries supply only. Its straps run east and west across the core
+in the bands that the partitions' TopMetal2 fill leaves free, which the
+partition's physical design document gives as its hand-off rule: 17 bands
+80.83 um apart, the first centred 0.26 um below the partition's south edge
+in its own frame. Each band takes one strap 28 um wide. The bands are
+symmetric about the partition's midline, so the MX row takes its straps at
+the same offsets from its lower edge as the R0 row does. Each row of
+partitions gets a set of straps of its own, so the spine's height need not
+be a whole number of band pitches. Nets alternate from strap to strap, and a
+macro grid joins the straps by vias to the partitions' TopMetal1 supply
+pins. The spine has Metal1 rails and TopMetal1 straps (4 um, one pair every
+20 um), which are kept off the partitions, since TopMetal1 there belongs to
+the partitions' own grid, and off the channels and the 30 um of spine under
+their mouths, whose wires need the tracks that the straps' via stacks take.
+Each memory's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright
+on Metal4 and are crossed by Metal5 stripes that join the spine's TopMetal1
+straps.
 
-The partitions' TopMetal1 pins stop 10.42 um short of their pin edge, so a
-plain strap cannot reach both a partition's pins and the spine's straps.
-The grid therefore sizes its TopMetal2 straps so that one strap of each net
-straddles one edge of the spine, 3 um over the pins and 7 um into the
-spine, and spaces them at the shortest pitch that places both bridges and
-keeps TopMetal2 under two thirds of the area. For this partition that is
-20.71 um every 70.15 um, with the bridges at y = 1313.07 and 1641.08 um.
+The partitions' TopMetal1 pins stop 10.71 um short of both edges, so the
+outermost strap of each row crosses the pin ends by 3.03 um and reaches
+14.26 um beyond the partition. At the pin edge this strap bridges into the
+spine and lands vias on the spine's TopMetal1 straps, one net at each spine
+edge. At the far edge it is the first strap that the supply taps meet.
+The grid builder also joins the TopMetal1 stubs in the halo beyond each row
+by a TopMetal2 strip 2 um wide. Where such a strip stands closer than 5 um
+to a strap, which the kit asks beside a wide strap (TM2.bR), the grid script
+moves it, with its vias, to 5.5 um from the strap (at the south edge, to
+y = 12.26 to 14.26 um).
+
+.. list-table:: TopMetal2 straps (y of the strap centres in um)
+   :header-rows: 1
+
+   * - Row
+     - First strap
+     - Last strap
+     - Nets from south to north
+     - Bridge to the spine
+   * - south, R0 at y = 34.02
+     - 33.76, VSS
+     - 1327.04, VSS
+     - VSS, VDD, VSS and so on
+     - VSS, y = 1313.04 to 1341.04
+   * - north, MX at y = 1648.08
+     - 1647.82, VDD
+     - 2941.10, VDD
+     - VDD, VSS, VDD and so on
+     - VDD, y = 1633.82 to 1661.82
+
+Straps and partition fill together cover 57.22 % of the die, against the
+kit's limit of 70 %.
 
 Each rail is fed at five taps where the SoC's supply rings cross the north
 and south edges, at sixths of the die width, alternating along each edge.
-A tap is a TopMetal2 stub 10 um wide from the die edge to the first strap
-of its net that crosses the partitions' pins, with a pin on its outer
-10 um. Where a stub crosses a strap of the other net, that strap is cut
-3 um either side of it.
+A tap is a TopMetal2 stub 28 um wide from the die edge to the first strap
+of its net that crosses the partitions' pins, with a pin 10 um square at
+the die edge. The stub is wider than its pin because a stub of the pin's
+width took about a third of the static drop. Where a stub crosses a strap
+of the other net, that strap is cut 3 um either side of it. The taps of the
+second net at each edge end on the second strap, across the gap that the
+partitions leave free next to their outermost band.
 
 .. list-table:: Supply taps (x in um; north edge at y = 2974.86, south at y = 0)
    :header-rows: 1
@@ -222,31 +258,32 @@ strong cell at each end to the mux, whose output gets its own tree.
      - Mean
      - Latest
    * - partition clock pins
-     - 2.57
-     - 2.73
-     - 2.90
+     - 2.55
+     - 2.72
+     - 2.89
    * - partitions' registers, by their views
-     - 3.36
-     - 3.80
-     - 4.26
+     - 3.23
+     - 3.68
+     - 4.14
    * - top's ``core_clk`` registers
-     - 3.58
-     - 3.88
-     - 4.28
+     - 3.42
+     - 3.74
+     - 4.23
    * - top's registers behind clock gates
-     - 3.58
-     - 3.90
-     - 4.42
+     - 3.48
+     - 3.75
+     - 4.11
    * - APB registers on ``core_clk`` in test mode
-     - 3.43
-     - 3.82
-     - 4.12
+     - 3.38
+     - 3.74
+     - 4.01
 
 Insertion from ``core_clk`` to any register, partitions included, is at
-most 4.42 ns at the slow corner against the 5.1 ns allowed. The skew over
-both levels is 0.62 ns on mean arrivals and 1.06 ns with the early and late
+most 4.23 ns at the slow corner against the 5.1 ns allowed. The skew over
+both levels is 0.56 ns on mean arrivals and 1.00 ns with the early and late
 derates in full, of which the partitions' own tree takes 0.55 ns. The
-memories stand 0.36 ns ahead of their collars. These figures come from the partition's views, since flat timing
+capture memory stands 0.38 ns and the event FIFO 0.32 ns ahead of its
+collar. These figures come from the partition's views, since flat timing
 across both levels is not yet run.
 
 Routing and fill
@@ -272,7 +309,9 @@ with the memories' and the partitions' GDS, and metal fill (Metal1 to
 Metal5, 2 um squares 0.6 um apart) and active fill (2.5 um squares 1 um
 apart, clear of every cell) are added to the top cell alone, outside the
 partitions and memories. TopMetal1, TopMetal2 and GatPoly get no fill of
-the top, since the partitions bring enough of them.
+the top, since the partitions bring enough of them. The fill step stops
+when any TopMetal2 fill of a partition lies within 3 um of the top's own
+TopMetal2, which the kit's rule TM2Fil.c forbids.
 
 Checks
 ------
@@ -305,6 +344,9 @@ of its inputs changes, the partition's views and GDS included.
    * - ``gds-top``
      - ``final/flux_readout.odb``, ``.def``, ``.v``, the merged and filled
        ``final/flux_readout.gds`` and a picture, ``final/flux_readout.png``
+   * - ``drc-top``
+     - ``final/drc.log`` and ``final/drc/``, the kit's main and density
+       rules on the merged GDS
 
 Detailed routing runs on eight threads while the machine's load is under 5,
 on four otherwise.

@@ -42,7 +42,9 @@ which the top-level floorplan document gives. For that die to stay at
 1.3 : 1, the partition's width ``W`` and height ``H`` must satisfy
 ``2 W + 96.96 = 1.3 (2 H + 287.28)``. With a margin of 10.08 um (x) and
 11.34 um (y) round the core, the area then gives a core of 3,740 sites by
-336 rows.
+336 rows. Routing at the top later took the spine to 321.30 um and the
+channel to 39.84 um, so the die is 3731.04 x 2974.86 um, or 1.25 : 1,
+as the top-level floorplan document derives.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -204,13 +206,61 @@ Spare cells are added after global placement, in 104 clusters of eleven
 (``nand2``, ``nor2``, ``inv``, ``buf``, ``and2``, ``or2``, ``xor2``,
 ``mux2``, ``a21oi``, ``o21ai`` and one ``sg13g2_sdfrbpq_1``) with a tie-low
 and a tie-high cell that hold every input. They are 1,144 cells, 2.2 % of
-the placed instances. The clusters are chosen by a greedy cover of the core,
-so that every point of it lies within 150 um of a cluster, and they stand
-fixed on whole sites. The tightest points lie on the seam between the I-sum
-and the middle memory rows, 149 um from the rows on either side. The spare
-gates are kept as they are through repair. The spare flops stay free, so
-their clock pins are reached by the tree, with ``D``, ``SCD`` and ``SCE`` low
-and ``RESET_B`` high.
+the placed instances. A cluster takes three rows of 43 sites
+(20.64 x 11.34 um) and stands fixed on whole sites. Its outer rows are full
+and every row begins and ends with a spare, so the outline of its spares is
+the cluster's box. The spare gates are kept as they are through repair. The
+spare flops stay free, so their clock pins are reached by the tree, with
+``D``, ``SCD`` and ``SCE`` low and ``RESET_B`` high.
+
+The clusters are chosen by a greedy cover of the whole core, under the
+memories too. Its points are the centres of rectangles two sites wide and
+two thirds of a row tall (0.96 x 2.52 um). No point of a rectangle lies
+farther from a cluster than its centre plus half the diagonal, 1.35 um, so
+every centre is held within 148.65 um of a cluster, and every point of the
+core then lies within 150 um. The cover needs 81 clusters. The other 23
+stand where the logic lies farthest from a cluster, which keeps the share.
+The spare script checks the placed spares against every centre again and
+stops the flow with an error when any point is out of reach. The flow's
+``cells.txt`` finds the farthest point to within 5 nm, by the method of the
+die figures (Layout checks across both levels, section Die figures).
+
+Most clusters stand in the free rows. The rows run through the memories'
+halos and carry their rails, so a cluster can also stand in a halo. It does
+so in the pin-free stretches of a pin edge (two stretches of 31.5 um on each
+dual-port memory), at least five sites from any pin. East of the repeater
+channel, no free row comes near enough to the seam between the I-sum row and
+the middle memory row. The nearest free rows, below the I-sum memory's pin
+halo and above the state memory's, lie 302.4 um apart, so the points midway
+are 151.2 um from both. Those points (x = 941 to 1452 um, y =
+776 to 781 um) are reached from three clusters:
+
+* one in the repeater channel at (870.72, 782.46), against its east side.
+  The channel's soft blockage only holds global placement out, so a fixed
+  cluster is legal there.
+* two in the state memory's pin halo at (1081.92, 918.54) and
+  (1398.72, 918.54), 2.29 um above its pin edge. Each faces 13 pins (data
+  bits 10, 11 and 20 to 22), whose Metal2 escapes pass over the cluster,
+  because the cells use Metal1 alone.
+
+A fixed cell under a hard blockage fails the placement check, so the script
+cuts each run of a cluster's cells out of the halo it stands in and leaves
+the rest of the halo in place.
+
+.. list-table:: Spares on the placed partition
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clusters
+     - 104: 94 in the free rows, 7 in pin-free stretches of halos, 1 in the
+       repeater channel, 2 in front of pins
+   * - spare gates and flops
+     - 1,144, 2.2 % of the instances
+   * - farthest point of the core from a spare
+     - 149.85 um, at (297.60, 11.34) under the lane 0 Q-sum memory
+   * - run time of the spare script
+     - about 10 s
 
 Clock tree
 ----------
@@ -258,11 +308,54 @@ Metal fill of Metal1 to TopMetal1 is added in the database. The GDS then
 gets the fill that the database does not hold: squares of 2 and 1 um on
 Metal1 to Metal3 in the gaps that the database's fill leaves, Activ fill in
 the outline's margin and the memories' halos, where no cell stands, and
-TopMetal2 fill over the whole block. TopMetal2 stays free in the database
-and the LEF abstract, because the top runs its supply straps over the
-partitions on that layer. The top must take the partition's TopMetal2 fill
-(layer 134, datatype 22) out of the merged GDS wherever it adds its own
-TopMetal2.
+TopMetal2 fill between the bands that the top's supply straps take.
+TopMetal2 stays free in the database and the LEF abstract.
+
+TopMetal2 bands
+---------------
+
+The top runs its supply straps east and west over the partition on
+TopMetal2, and it merges the partition's signed-off GDS as it is, fill
+included. The partition's TopMetal2 fill therefore keeps out of fixed bands,
+and these bands are the partition's hand-off rule to the top. Positions are
+in the partition's own frame, from the south edge of its outline.
+
+.. list-table:: Bands free of TopMetal2 fill
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bands
+     - 17, centred at y = -0.26 + 80.83 k um for k = 0 to 16
+   * - width of a band
+     - 35.00 um
+   * - also free
+     - the gaps between bands 0 and 1 (y below 98.07 um) and between bands
+       15 and 16 (y above 1194.69 um)
+   * - strap the top may place in a band
+     - centred, at most 28 um wide
+   * - fill in the 14 other gaps
+     - four rows of 10 x 9 um tiles, 3 um apart
+
+The bands are symmetric about the midline (band 16 is centred 0.26 um beyond
+the north edge, as band 0 is beyond the south edge), so a copy placed MX shows
+the same bands as one placed R0. The outermost bands are placed for a strap
+of 28 um that crosses the ends of the TopMetal1 supply pins by 3 um. The pins
+stop 10.71 um short of both edges, so that strap is centred
+10.71 + 3 - 14 = -0.26 um from the edge, and at the pin edge it reaches
+14.26 um into the spine. Sixteen pitches then span 1292.76 + 2 x 0.26 um,
+which gives 80.83 um. A band holds the strap and 3.5 um on either side, where
+the kit asks for 3 um from fill to TopMetal2 (TM2Fil.c). Each gap of
+45.83 um between two bands takes four rows of tiles 9 um tall with 3 um
+between them. The gaps next to the outermost bands stay free because the
+top's supply taps cross them to reach the second strap.
+
+With this fill the block's TopMetal2 density is 29.85 % by the kit's
+density rules, which ask for 25 % to 70 %. If you change the outline or the
+reach of the supply pins, this rule changes with it. The band positions
+stand in the partition's fill script and in the top's grid script, and both
+levels must then be rebuilt. The top's fill step stops when any partition fill lies within 3 um
+of the top's own TopMetal2.
 
 Constraints
 -----------
