@@ -156,8 +156,16 @@ module event_divider (
 
   assign fraction_signed = negative ? 16'd0 - fraction : fraction;
 
+`ifndef SYNTHESIS
+  // The checks wait until the reset has been seen low at a clock edge: from a
+  // random start the synchronized reset can read high before its first edge,
+  // while the registers still hold their start values.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // The walk makes a record at most every 15 cycles and an event takes 12,
   // so a record never finds the divider busy.
-  in_never_waits : assert property (@(posedge clk) disable iff (!rst_n) !in_valid || in_ready);
+  in_never_waits : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !in_valid || in_ready);
 
+`endif
 endmodule

@@ -264,8 +264,16 @@ module event_fifo (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait until the reset has been seen low at a clock edge: from a
+  // random start the synchronized reset can read high before its first edge,
+  // while the registers still hold their start values.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // Check the flow rules
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> room);
-  assert property (@(posedge clk) disable iff (!rst_n) read_arrival |-> staged_count < 3'd4);
-  assert property (@(posedge clk) disable iff (!rst_n) event_tvalid && !event_tready |=> event_tvalid && $stable(event_tdata) && $stable(event_tlast));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> room);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_arrival |-> staged_count < 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) event_tvalid && !event_tready |=> event_tvalid && $stable(event_tdata) && $stable(event_tlast));
+`endif
 endmodule

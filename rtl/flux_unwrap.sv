@@ -207,9 +207,17 @@ module flux_unwrap #(
     .bist_fail   (bist_fail)
   );
 
+`ifndef SYNTHESIS
+  // The checks wait until the reset has been seen low at a clock edge: from a
+  // random start the synchronized reset can read high before its first edge,
+  // while the registers still hold their start values.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // Check that the walk keeps off the state memory during the burst
   walk_clear_of_burst : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !(word_valid && state_read) && !(valid_fraction && state_write)
   );
+`endif
 endmodule

@@ -227,9 +227,17 @@ module ramp_accumulator (
     .bist_fail   (bist_fail_q)
   );
 
+`ifndef SYNTHESIS
+  // The checks wait until the reset has been seen low at a clock edge: from a
+  // random start the synchronized reset can read high before its first edge,
+  // while the registers still hold their start values.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // Check that a write never meets a read of its own address
   write_read_apart : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     b_write && (a_read_i || a_read_q) |-> a_addr != b_addr
   );
+`endif
 endmodule

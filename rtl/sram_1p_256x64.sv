@@ -81,10 +81,18 @@ module sram_1p_256x64 (
     .A_BIST_BM   (macro_bist_bm)
   );
 
+`ifndef SYNTHESIS
+  // The checks wait until the reset has been seen low at a clock edge: from a
+  // random start the synchronized reset can read high before its first edge,
+  // while the registers still hold their start values.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // Check that no access comes next to a BIST_EN edge
   // The property avoids |-> and $changed because one synthesis front end rejects both.
   bist_edge_clear : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     (macro_bist_en == $past(macro_bist_en)) || !(men | macro_bist_men | $past(men | macro_bist_men))
   );
+`endif
 endmodule

@@ -142,15 +142,23 @@ module sram_2p_256x32 (
     .B_BIST_BM   (b_bist_bm)
   );
 
+`ifndef SYNTHESIS
+  // The checks wait until the reset has been seen low at a clock edge: from a
+  // random start the synchronized reset can read high before its first edge,
+  // while the registers still hold their start values.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // Check that no access comes next to a BIST_EN edge
   // The properties avoid |-> and $changed because one synthesis front end rejects both.
   a_bist_edge_clear : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     (a_bist_en == $past(a_bist_en)) || !(a_men | a_bist_men | $past(a_men | a_bist_men))
   );
 
   b_bist_edge_clear : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     (b_bist_en == $past(b_bist_en)) || !(b_men | b_bist_men | $past(b_men | b_bist_men))
   );
+`endif
 endmodule
