@@ -38,7 +38,7 @@ VERSIONS := $(tool_versions)
 $(eval $(call digest,$(PARTITION)/synth/inputs.sha,designs/flux_partition.json $(PARTITION_RTL) $(PARTITION_SDC) tools/synthesis.tcl tools/flow.mk,$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/synth/flow_inputs.sha,$(PARTITION_CONFIG) tools/flow.mk,$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/floorplan/inputs.sha,$(PARTITION_CONFIG) $(PARTITION_SDC) \
-	$(addprefix $(PARTITION_FLOW)/,tracks.tcl fastroute.tcl scan_swap.tcl io.tcl floorplan.tcl pdn.tcl),$(VERSIONS)))
+	$(addprefix $(PARTITION_FLOW)/,tracks.tcl fastroute.tcl scan_swap.tcl io.tcl floorplan.tcl pdn.tcl pdn_finish.tcl),$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/place/inputs.sha,$(PARTITION_FLOW)/place.mk \
 	$(addprefix $(PARTITION_FLOW)/,fastroute.tcl scan_stitch.tcl spares.tcl),$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/def_inputs.sha,$(PARTITION_FLOW)/write_def.tcl $(PARTITION_FLOW)/picture.tcl,$(VERSIONS)))

@@ -175,18 +175,28 @@ y = 12.26 to 14.26 um).
      - VDD, VSS, VDD and so on
      - VDD, y = 1633.82 to 1661.82
 
-Straps and partition fill together cover 57.22 % of the die, against the
+The partitions also keep their fill out of the gap between the two
+outermost bands at each edge. In each row the net of the band next to the
+far edge has only two taps on its edge (VDD in the south row, VSS in the
+north row), so its straps carry the most current, and two more straps of
+that net, 18.90 um wide, fill the gap, 5 um from each other and from the
+neighbouring straps (south row: y = 52.76 to 71.66 and 76.66 to 95.56 um;
+north row: y = 2879.27 to 2898.17 and 2903.17 to 2922.07 um). Every TopMetal2
+shape of the top stays at 30 um wide or less, above which the kit asks for
+slits.
+
+Straps and partition fill together cover 59.70 % of the die, against the
 kit's limit of 70 %.
 
 Each rail is fed at five taps where the SoC's supply rings cross the north
 and south edges, at sixths of the die width, alternating along each edge.
-A tap is a TopMetal2 stub 28 um wide from the die edge to the first strap
-of its net that crosses the partitions' pins, with a pin 10 um square at
-the die edge. The stub is wider than its pin because a stub of the pin's
+A tap is a TopMetal2 stub 28 um wide from the die edge across every strap
+of its net within one band pitch of the first strap of that net that
+crosses the partitions' pins, with a pin 10 um square at the die edge. The stub is wider than its pin because a stub of the pin's
 width took about a third of the static drop. Where a stub crosses a strap
 of the other net, that strap is cut 3 um either side of it. The taps of the
-second net at each edge end on the second strap, across the gap that the
-partitions leave free next to their outermost band.
+second net at each edge run across the gap's two straps and end on the far
+side of the second band's strap.
 
 .. list-table:: Supply taps (x in um; north edge at y = 2974.86, south at y = 0)
    :header-rows: 1

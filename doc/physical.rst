@@ -155,10 +155,15 @@ stands over the template memory.
 Power grid
 ----------
 
-Metal1 rails rise in via stacks to TopMetal1 straps, 6 um wide, one pair of
-VDD and VSS every 79.8 um, which are the block's supply pins. They are wider
-than the partition alone needs, because the top feeds the whole die through
-them. Each memory's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run
+Metal1 rails rise in via stacks to TopMetal1 straps, one pair of VDD and VSS
+every 79.8 um, which are the block's supply pins. The grid builder draws
+them 6 um wide with via stacks of that width, and a script after it widens
+the TopMetal1 metal and its pin shapes to 16 um, leaving the stacks as they
+are, so the tracks below keep their room. They are that much wider than the
+partition alone needs because the top feeds the whole die through them: at
+6 um the leg along them took about 0.9 % of the supply, against 0.4 % in the
+plan's budget, and the top's own drop analysis, which sees the pins as
+wires, read 1.62 % against its 1.1 %. Each memory's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run
 upright on Metal4 and are crossed by Metal5 stripes, 2 um wide every 16 um,
 close enough to land on both the periphery's ``VDD!`` and the array's
 ``VDDARRAY!``. These stripes join the TopMetal1 straps. The rows carry no

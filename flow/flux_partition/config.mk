@@ -39,6 +39,7 @@ export POST_FLOORPLAN_TCL = flow/flux_partition/scan_swap.tcl
 export IO_CONSTRAINTS = flow/flux_partition/io.tcl
 export MACRO_PLACEMENT_TCL = flow/flux_partition/floorplan.tcl
 export PDN_TCL = flow/flux_partition/pdn.tcl
+export POST_PDN_TCL = flow/flux_partition/pdn_finish.tcl
 
 # Leave the macro halos to the floorplan's own blockages
 export MACRO_PLACE_HALO = 0 0

@@ -93,6 +93,31 @@ dict for {row_y orient} $rows {
   puts [format "pdn: row at y = %.2f, %s, straps from y = %.2f, %s first" \
     $row_y $orient [expr {$row_y + $band_first}] [lindex $nets 0]]
 }
+# Fill the free gap beside the far-edge band with the other net
+# The partition keeps its fill out of the gap between the two outermost bands
+# at each edge as well. The taps of the row's other net feed the strap of the
+# band next to the far edge, and for both rows that net has only two taps,
+# so its straps carry the most current. Two more straps of that net fill the
+# gap, 5 um apart from each other and from the neighbouring straps, each
+# under the 30 um above which the kit asks for slits in TopMetal2.
+set gap_space 5.0
+dict for {row_y orient} $rows {
+  if {$orient eq "R0"} {
+    set net VDD
+    set lo [expr {$row_y + $band_first + $strap_w / 2.0 + $gap_space}]
+  } else {
+    set net VSS
+    set lo [expr {$row_y + $band_first + ($band_count - 2) * $band_pitch + $strap_w / 2.0 + $gap_space}]
+  }
+  set hi [expr {$lo + $band_pitch - $strap_w - 2 * $gap_space}]
+  set gap_w [expr {floor(($hi - $lo - $gap_space) / 2.0 / 0.02) * 0.02}]
+  foreach k {0 1} {
+    add_pdn_stripe -grid core -layer TopMetal2 -nets $net -width $gap_w -pitch [expr {2.0 * $band_pitch}] \
+      -offset [expr {$lo + $k * ($gap_w + $gap_space) + $gap_w / 2.0 - $core_y0}] -number_of_straps 1
+  }
+  puts [format "pdn: two %s straps %.2f um wide in the gap from y = %.2f to %.2f" $net $gap_w $lo $hi]
+}
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

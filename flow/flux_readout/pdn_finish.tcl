@@ -235,6 +235,10 @@ foreach inst [$block getInsts] {
 }
 set landing [expr {round(3.0 * $dbu)}]
 
+# A stub runs across every strap of its net in the outermost band pitch, the
+# gap's straps and the strap of the band next to the far edge
+set reach [expr {round($::band_pitch * $dbu)}]
+
 foreach tap $taps {
   lassign $tap edge name x
   set net [$block findNet $name]
@@ -261,6 +265,9 @@ foreach tap $taps {
       if {[$box yMax] > [$strap yMax]} { set strap $box }
     }
     set y0 [$strap yMin]
+    foreach box $straps {
+      if {[$strap yMax] - [$box yMax] <= $reach} { set y0 [expr {min($y0, [$box yMin])}] }
+    }
     set y1 [$die yMax]
   } else {
     set strap [lindex $straps 0]
@@ -269,6 +276,9 @@ foreach tap $taps {
     }
     set y0 [$die yMin]
     set y1 [$strap yMax]
+    foreach box $straps {
+      if {[$box yMin] - [$strap yMin] <= $reach} { set y1 [expr {max($y1, [$box yMax])}] }
+    }
   }
   cut_gap $other $tm2 [expr {$x0 - $gap}] $y0 [expr {$x1 + $gap}] $y1
 
