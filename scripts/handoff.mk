@@ -20,7 +20,7 @@ handoff: gds-top
 	cp $(TOP_VIEWS)/flux_partition.lef $(TOP_VIEWS)/flux_partition_*.lib $(TOP_VIEWS)/flux_partition_*.spef $(HANDOFF)/flux_partition/
 	$(call route_script,tools/write_netlist.tcl,$(HANDOFF)/partition_netlist.log,\
 	  DATABASE=$(PARTITION)/final/flux_partition.odb NETLIST=$(HANDOFF)/flux_partition/flux_partition.v)
-	@cd $(HANDOFF) && find . -type f ! -name '*.log' | sort | xargs sha256sum > MANIFEST
+	@cd $(HANDOFF) && find . -type f ! -name '*.log' ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 
 # Rebuild both levels to GDS and run the sign-off command and the own checks
