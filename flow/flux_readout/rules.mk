@@ -208,3 +208,15 @@ drc-top: $(TOP)/final/flux_readout.gds
 	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< --topcell=flux_readout \
 	  --run_dir=$(TOP)/final/drc --mp=$(THREADS) --density_thr=1 --disable_extra_rules > $(TOP)/final/drc.log 2>&1 \
 	  || { grep -h "Violated rules" $(TOP)/final/drc.log; false; }
+
+# Read the top's supply grid with a fixed power in each partition
+# A trial measurement, quicker than sign-off's drop analysis and without its
+# workload; see the supply-grid run record.
+GRID_TRIAL_POWER_MW ?= 113.6
+GRID_TRIAL_DATABASE ?= $(TOP)/final/flux_readout.odb
+.PHONY: grid-trial-top
+grid-trial-top:
+	@mkdir -p $(TOP)/grid_trial
+	$(call route_script,$(TOP_FLOW)/grid_trial.tcl,$(TOP)/grid_trial/trial.log,DATABASE=$(GRID_TRIAL_DATABASE) \
+	  VIEWS=$(TOP_VIEWS) POWER_MW=$(GRID_TRIAL_POWER_MW) REPORT=$(TOP)/grid_trial/report.txt)
+	@cat $(TOP)/grid_trial/report.txt
