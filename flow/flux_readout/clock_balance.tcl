@@ -8,7 +8,11 @@ set scenes [lmap scene [sta::scenes] {$scene name}]
 set ::clock_scene [lindex [concat [lsearch -inline -all -glob $scenes slow*] $scenes] 0]
 set ::fast_scene [lindex [concat [lsearch -inline -all -glob $scenes fast*] $scenes] 0]
 set ::clock_cell_count 0
-set ::lead 0.3
+# Memories are aimed 0.25 ns ahead of their collars: routing and repair
+# add about 0.08 ns to that, so the routed lead comes to about the 0.3 ns of
+# the plan. Aimed at 0.3 ns, the capture memory ended 0.383 ns ahead, and
+# the skew over both levels read 0.700 ns in flat timing, at its limit.
+set ::lead 0.25
 set ::tolerance 0.02
 estimate_parasitics -placement
 
@@ -194,7 +198,7 @@ proc pick_tap {nets aim x y offset scene} {
 }
 
 # Hang pins on a tap through one cell that stands beside the tap
-proc hang {iterms tap distance place pin_x pin_y name} {
+proc hang {iterms tap distance place pin_x pin_y name {size ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set old [$block findInst $name]
@@ -203,7 +207,9 @@ proc hang {iterms tap distance place pin_x pin_y name} {
     odb::dbInst_destroy $old
     odb::dbNet_destroy $net
   }
-  set size [expr {$distance > 500.0 ? 16 : $distance > 250.0 ? 8 : 4}]
+  if {$size eq ""} {
+    set size [expr {$distance > 500.0 ? 16 : $distance > 250.0 ? 8 : 4}]
+  }
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_$size] $name]
   lassign $place tap_x tap_y
   set toward [expr {min(1.0, 10.0 / max($distance, 1.0))}]
@@ -246,7 +252,20 @@ proc hang_and_aim {iterms root aim measure name offset {scene ""}} {
     set offset [expr {$offset + $miss}]
   }
   set best [lindex [lsort -real -index 0 $tried] 0 1]
-  if {$best ne $choice} {
+
+  # Where no tap comes within the tolerance, try the best tap with each
+  # buffer size, since the taps lie too far apart in delay for some aims
+  if {[lindex [lsort -real -index 0 $tried] 0 0] >= $::tolerance} {
+    set sized {}
+    foreach size {4 8 16} {
+      hang $iterms {*}$best $pin_x $pin_y $name $size
+      set miss [expr {[{*}$measure] - $aim}]
+      puts [format "clock balance: tap %s with sg13g2_buf_%d, miss %.3f ns" [[lindex $best 0] getName] $size $miss]
+      lappend sized [list [expr {abs($miss)}] $size]
+    }
+    set size [lindex [lsort -real -index 0 $sized] 0 1]
+    hang $iterms {*}$best $pin_x $pin_y $name $size
+  } elseif {$best ne $choice} {
     hang $iterms {*}$best $pin_x $pin_y $name
   }
   lappend ::clock_trunk_cells $name
