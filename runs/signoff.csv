@@ -6,10 +6,10 @@ flux_partition,core_area_um2,2.28005e+06
 flux_partition,die_area_um2,2.34682e+06
 flux_partition,excepted_endpoints,0
 flux_partition,exceptions,7
-flux_partition,hold_slack_ns,0.054331
+flux_partition,hold_slack_ns,0.057072
 flux_partition,period_ns,6.666
-flux_partition,power_mw,113.635
-flux_partition,setup_slack_ns,0.433948
+flux_partition,power_mw,113.72
+flux_partition,setup_slack_ns,0.419855
 flux_partition,synth_cells,44764
 flux_partition,timed_endpoints,50726
 flux_partition,wire_length_um,2.29134e+06
