@@ -163,7 +163,10 @@ are, so the tracks below keep their room. They are that much wider than the
 partition alone needs because the top feeds the whole die through them: at
 6 um the leg along them took about 0.9 % of the supply, against 0.4 % in the
 plan's budget, and the top's own drop analysis, which sees the pins as
-wires, read 1.62 % against its 1.1 %. Each memory's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run
+wires, read 1.62 % against its 1.1 %. At 16 um they read 0.90 % at the
+top and 1.34 % flat with the leg.
+
+Each memory's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run
 upright on Metal4 and are crossed by Metal5 stripes, 2 um wide every 16 um,
 close enough to land on both the periphery's ``VDD!`` and the array's
 ``VDDARRAY!``. These stripes join the TopMetal1 straps. The rows carry no

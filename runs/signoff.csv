@@ -15,16 +15,16 @@ flux_partition,timed_endpoints,50726
 flux_partition,wire_length_um,2.29134e+06
 flux_readout,bench_flux_latency_cycles,30
 flux_readout,bench_samples_per_cycle,2
-flux_readout,cell_area_um2,261239
+flux_readout,cell_area_um2,251632
 flux_readout,core_area_um2,1.09552e+07
 flux_readout,die_area_um2,1.10993e+07
-flux_readout,excepted_endpoints,484
+flux_readout,excepted_endpoints,452
 flux_readout,exceptions,12
-flux_readout,hold_slack_ns,0.058461
+flux_readout,hold_slack_ns,0.071753
 flux_readout,max_delays_ns,11.666
 flux_readout,period_ns,6.666
-flux_readout,power_mw,479.647
-flux_readout,setup_slack_ns,0.44095
-flux_readout,synth_cells,8110
+flux_readout,power_mw,479.478
+flux_readout,setup_slack_ns,0.30477
+flux_readout,synth_cells,8126
 flux_readout,timed_endpoints,23367
-flux_readout,wire_length_um,2.24122e+06
+flux_readout,wire_length_um,2.22269e+06

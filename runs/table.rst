@@ -140,3 +140,19 @@ Runs
      - 2 tracks on 2 gcell edges, none short of tracks
      - 0 router markers, 0 antenna faults
      - 261,239 (top cells in the final DEF)
+   * - partition, TopMetal1 pins widened to 16 um (sign-off run 4, commit 9430662)
+     - GDS and views, whole sign-off run
+     - +0.420 (sign-off)
+     - 0.000
+     - +0.057 (sign-off, fast)
+     - not recorded
+     - 0 router markers, sign-off DRC and density clean
+     - 824,400
+   * - top, gap straps and new clock balance, on partition run 4 (sign-off, commit ccbaaf9)
+     - detailed route, merged and filled GDS, whole sign-off run
+     - +0.219 func (router, slow, extracted), +0.093 flat, +0.305 sign-off
+     - 0.000
+     - +0.046 (router, fast), +0.045 flat, +0.072 sign-off
+     - 0 (global route)
+     - 0 router markers, 0 antenna faults, sign-off DRC clean
+     - 251,632 (top cells in the final DEF)
