@@ -95,30 +95,78 @@ compared.
 Surviving mutants
 -----------------
 
-Both mutant draws pass their limits, but some mutants survive. In the
-partition's draw over all modules:
+Both mutant draws pass their limits, but ten mutants survive. Each was
+switched on by hand in a scratch copy of the RTL, without assertions as in
+the mutant runs, and every top output was traced in all twelve runs of the
+bench against the unmutated RTL. All 120 traces were identical. Further
+scratch runs then probed the windows in which a mutant could matter. None
+of the ten shows at a port in a way that the specification defines, so the
+bench is unchanged and the survivors stay open.
 
-- ``memory_collar.sv:109``, the fail flag's set value stuck at 0;
-- ``ramp_accumulator.sv:186``, ``host_read_q`` stuck at 1 in the sum
-  memory's read enable;
-- ``flux_partition.sv:526``, ``bist_fail`` without its reset;
-- ``beat_delay.sv:21``, the data pipe without its reset.
+.. list-table:: Surviving mutants
+   :header-rows: 1
 
-In the partition's control draw:
+   * - Draw
+     - Mutant
+     - Why no port shows it
+   * - partition, all
+     - ``memory_collar.sv:109``, the fail flag's set value stuck at 0
+     - The flag is set only by a March read that mismatches, which takes a
+       faulty memory. The memory models are ideal, and the bench may not
+       override the collar's fault parameter or reach inside the design.
+   * - partition, all
+     - ``flux_partition.sv:526``, ``bist_fail`` without its reset
+     - Its input is the OR of the collars' flags, always 0 for the same
+       reason, and it loads that 0 at the first clock of reset.
+   * - partition, all
+     - ``beat_delay.sv:21``, the data pipe without its reset
+     - The channel travels with its valid bit, which is reset, and every
+       use of it is qualified by valid.
+   * - partition, all
+     - ``ramp_accumulator.sv:186``, ``host_read_q`` stuck at 1
+     - The Q-sum memory is read in every cycle. A read that meets a write
+       returns the old word and changes nothing, and the extra reads land
+       in the collar's read register only after its real reads are used.
+       The cost is power.
+   * - partition, control
+     - ``beat_delay.sv:28``, ``~flush`` stuck at 1
+     - One extra beat reaches the accumulate stage in the first MBIST
+       cycle, and the pipe and the collar guard absorb it. Only the
+       parity of the last period can follow, and the next stream's first
+       beat rewrites it.
+   * - partition, control
+     - ``partition_config.sv:152``, ``accept`` stuck at 1 in the read mux
+     - ``cfg_rdata`` then changes in idle cycles, but the core bridge reads
+       it only with ``cfg_ack``, and every branch that raises ``cfg_ack``
+       writes ``cfg_rdata`` at the same edge.
+   * - partition, control
+     - ``trigger_fit.sv:209``, ``memory_hold`` stuck at 0 in ``clear_take``
+     - It matters only when a second MBIST run starts within two cycles of
+       the first one's end. STATUS bit 3 then reads 1 during the second
+       run on the RTL and 0 on the mutant. The interface document does not
+       say what bit 3 shows while a clear walk is owed but held off by a
+       run, so no check was written.
+   * - partition, control
+     - ``trigger_fit.sv:208``, the walk's drop condition stuck at 0
+     - With MBIST started exactly at channel 127's walk start, the walk is
+       taken and dropped after the run, and the clear that follows ends
+       one cycle later. The specification fixes no cycle for that clear.
+   * - partition, control
+     - ``memory_collar.sv:60``, ``macro_bist_en`` stuck at 1 in
+       ``bist_ready``
+     - It differs only if the BIST enable goes high, low and high on
+       consecutive cycles, and the controller keeps it low for at least
+       four cycles between runs.
+   * - top, control
+     - ``flux_unwrap.sv:108``, the BIST history term of ``clear_start``
+       stuck at 0
+     - Partition 2 then skips its clear after MBIST. The March leaves the
+       state and history memories all zeros, which is what the clear
+       writes, and STATUS bit 3 is the OR of four partitions whose clears
+       run in the same cycles.
 
-- ``beat_delay.sv:28``, ``~flush`` stuck at 1;
-- ``partition_config.sv:152``, ``accept`` stuck at 1 in the read mux;
-- ``trigger_fit.sv:209``, ``memory_hold`` stuck at 0 in ``clear_take``;
-- ``trigger_fit.sv:208``, the walk's drop condition stuck at 0;
-- ``memory_collar.sv:60``, ``macro_bist_en`` stuck at 1 in ``bist_ready``.
-
-In the top's control draw:
-
-- ``flux_unwrap.sv:108``, the BIST history term of ``clear_start`` stuck
-  at 0.
-
-These are open. Each needs a sharper bench check, or a written reason why
-no input reaches it.
+The trigger-fit survivor at line 209 can be caught once the interface
+document states STATUS bit 3 for a clear that waits behind a run.
 
 Not run here
 ------------

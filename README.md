@@ -80,8 +80,10 @@ Closed:
 Open:
 - ten mutants survive the bench, though both draws pass their limits at
   both levels: four of the partition's draw over all modules, five of its
-  control draw and one of the top's control draw, listed in the sign-off
-  record;
+  control draw and one of the top's control draw. None shows at a port in
+  a way that the specification defines (the sign-off record gives each
+  reason); one of them can be caught once the interface document states
+  what STATUS bit 3 shows while a clear walk waits behind an MBIST run;
 - the router's own timer reads the partition's `mbist` setup 0.126 ns short
   at the slow corner, where sign-off reads +0.420 ns (the one row of
   `signoff/pending`, which CI's check of the router's slack reads);
