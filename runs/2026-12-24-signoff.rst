@@ -171,5 +171,12 @@ document states STATUS bit 3 for a clear that waits behind a run.
 Not run here
 ------------
 
-The kit's DRC deck on the merged top outside sign-off (``make drc-top``)
-and the stricter antenna deck were not run on these layouts.
+The kit's main rules with density on the merged top (``make drc-top``,
+four workers, 61 minutes) flag only the memory's own off-grid pins, as on
+the last top::
+
+    Violated rules are : {'metal1_pin_Offgrid'}
+    TopMetal2  Density % = 59.70%  [Min = 25.00%,  Max = 70.00%]
+
+with 10,240 markers. The kit's extra rules and the stricter antenna deck
+were not run on these layouts.

@@ -46,7 +46,7 @@ the top's sign-off run from `ccbaaf9`), unless the run column names another. `ru
 | static IR drop, flat with the TopMetal1 leg | 1.6% at the workload, 2% at 1.25 times | 1.34% on VDD, 1.16% on VSS (1.68% and 1.45% at 1.25 times) | `make check-flat-ir` |
 | spare gates and scan flops | 1% of instances, within 150 um | 2.17%, 149.85 um | `make check-die` |
 | decap | 4% of cell area a partition | 4.42% | `make check-die` |
-| antenna, density, DRC, LVS | clean, no waivers | both levels clean in sign-off; the kit deck run alone on the earlier top flagged 10,240 off-grid corners inside the kit memory GDS, and was not run on this one | sign-off runs, `make drc-top` of 2026-12-23 |
+| antenna, density, DRC, LVS | clean, no waivers | both levels clean in sign-off; the kit deck run alone on the merged top flags only 10,240 off-grid corners inside the kit memory GDS (TopMetal2 59.70%) | sign-off runs, `make drc-top` |
 | partition power at the workload | estimate 75 to 100 mW a partition | 113.7 mW (479.5 mW for the die) | sign-off runs |
 | coverage, lines and branches | 90% | top 99.74% and 99.24%, partition 99.57% and 99.50% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | top 30 and 19, partition 26 and 15; ten survivors open | sign-off mutants |
@@ -89,8 +89,10 @@ Open:
   `signoff/pending`, which CI's check of the router's slack reads);
 - `make signoff` has not been run from end to end as one command; each of
   its steps has been run on its own, on the same commits;
-- the kit's DRC deck outside sign-off (`make drc-top`) and the kit's extra
-  rules, slit rules among them, were not run on the present top.
+- the kit's extra rules, slit rules among them, and its stricter antenna
+  deck were not run on the present top; the main rules with density
+  (`make drc-top`, 61 minutes) flag only the 10,240 off-grid Metal1 pin
+  corners that lie inside the kit's own memory GDS.
 
 ## Using the repository
 
