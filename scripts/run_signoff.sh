@@ -36,7 +36,7 @@ signoff_level() {
 }
 
 # Rebuild both levels to GDS and the hand-off views
-step flow make gds-partition views-partition gds-top handoff
+step flow make place-partition gds-partition views-partition place-top gds-top handoff
 
 # Sign off the partition, then the top that holds it
 signoff_level partition signoff/flux_partition.toml

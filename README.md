@@ -87,8 +87,10 @@ Open:
 - the router's own timer reads the partition's `mbist` setup 0.126 ns short
   at the slow corner, where sign-off reads +0.420 ns (the one row of
   `signoff/pending`, which CI's check of the router's slack reads);
-- `make signoff` has not been run from end to end as one command; each of
-  its steps has been run on its own, on the same commits;
+- `make signoff` from commit `72d96ce` passed both sign-off runs and every
+  own check but the floorplan check, whose partition DEF its flow step did
+  not build; the step now builds it, and the whole command has not yet
+  been run again;
 - the kit's extra rules, slit rules among them, and its stricter antenna
   deck were not run on the present top; the main rules with density
   (`make drc-top`, 61 minutes) flag only the 10,240 off-grid Metal1 pin
