@@ -92,6 +92,20 @@ slack is 0.136 ns less than in the last top run, whose layout came from
 another clock balance and grid; the paths of the two runs were not
 compared.
 
+The whole command
+-----------------
+
+``make signoff`` from commit 72d96ce passed both sign-off runs and every
+own check but the floorplan check, which reads the partition's placed DEF
+and found none, since the build had only gone to GDS. Its flow step now
+builds both placed DEFs, and from commit fe0074d it ended::
+
+    === partition: passed in 1699 s
+    === top: passed in 2193 s
+    === layout_checks: passed in 207 s
+    failed steps: none
+    11 passed, 0 failed
+
 Surviving mutants
 -----------------
 

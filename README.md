@@ -73,6 +73,9 @@ Closed:
   channel widths, decap share and spare reach, the flat static drop with
   the partitions' TopMetal1 leg, the scan shift and MBIST runs of the final
   flat netlist and the four-state reset run;
+- `make signoff` from commit `fe0074d` on the built layouts: both levels'
+  sign-off runs end SIGNOFF PASS and all nine own checks pass, in 70
+  minutes (11 passed, 0 failed);
 - a whole sign-off run on each level ending SIGNOFF PASS (records in
   `runs/2026-12-24-signoff.rst`; the supply grid that brought the top's
   drop under its limit in `runs/2026-12-24-supply-grid.rst`).
@@ -87,10 +90,6 @@ Open:
 - the router's own timer reads the partition's `mbist` setup 0.126 ns short
   at the slow corner, where sign-off reads +0.420 ns (the one row of
   `signoff/pending`, which CI's check of the router's slack reads);
-- `make signoff` from commit `72d96ce` passed both sign-off runs and every
-  own check but the floorplan check, whose partition DEF its flow step did
-  not build; the step now builds it, and the whole command has not yet
-  been run again;
 - the kit's extra rules, slit rules among them, and its stricter antenna
   deck were not run on the present top; the main rules with density
   (`make drc-top`, 61 minutes) flag only the 10,240 off-grid Metal1 pin
