@@ -276,7 +276,9 @@ read-only register is ignored. Memory windows are read and written in
      - 0
    * - ``STATUS``
      - 3
-     - clear walk running in any partition
+     - clear walk owed or running in any partition: 1 from the release of
+       ``core_rst_n`` or the end of an MBIST run until that walk ends,
+       including while an owed walk waits for a further MBIST run to end
      - 1 while it runs
    * - ``MBIST_CTRL``
      - 0

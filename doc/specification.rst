@@ -365,7 +365,9 @@ At the start of a run the sample stream is discarded, the walk is ended,
 every queued event is discarded and counted as dropped, except an event
 already in the output flops, which completes, and the FIFO and capture
 pointers are reset. At the end the clear walk runs, and the stream resumes
-at the next ``sample_tuser``.
+at the next ``sample_tuser``. A run that starts before the clear walk of the
+previous run has begun holds that walk off; the walk then runs once, at the
+end of the later run, and ``STATUS`` bit 3 reads 1 throughout.
 
 Resets
 ------

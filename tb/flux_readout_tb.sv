@@ -1910,8 +1910,102 @@ module flux_readout_tb;
     wait_cycles(300);
     reg_expect(ADDR_STATUS, 32'h2, "STATUS after one run");
 
+    mbist_back_to_back();
     mbist_walk_cut();
     mbist_reset_cut();
+  endtask
+
+  // Start a second run from the pin as soon as the first one lets it
+  localparam int CLEAR_WALK_CYCLES = 256;
+  localparam int CLEAR_HOLD_CYCLES = 16;
+
+  task automatic mbist_back_to_back();
+    longint      first_fall, second_fall, rise, start;
+    logic [31:0] value;
+    bit          second, cleared;
+    int          lead, reads;
+
+    note("mbist: a second run from mbist_run right at the end of a run");
+    second = 1'b0;
+    lead = 8;
+    while (!second && lead >= -4) begin
+      model_mbist_start();
+      reg_write(ADDR_MBIST_CTRL, 32'd1);
+      while (done_fall_cycle < 0) @(posedge core_clk);
+      first_fall = done_fall_cycle;
+
+      // Raise the pin a little earlier than the rise of mbist_done, one cycle later each
+      // run. An edge that the first run still swallows starts nothing, so the first edge
+      // that starts a run is the earliest start that the pin allows.
+      fork
+        begin
+          while (cycle < first_fall + reference_run_cycles - lead) @(posedge core_clk);
+          #1.7;
+          mbist_run = 1'b1;
+        end
+        wait_mbist_end($sformatf("first run, pin %0d cycles ahead", lead));
+      join
+      rise = first_fall + run_cycles;
+      repeat (16) begin
+        @(posedge core_clk);
+        if (done_fall_cycle >= 0 && !second) begin
+          second = 1'b1;
+          model_mbist_start();
+        end
+      end
+      mbist_run = 1'b0;
+      if (!second) begin
+        wait_cycles(4);
+        lead--;
+      end
+    end
+    if (!second) begin
+      fail("mbist: no mbist_run edge near the end of a run started another");
+      return;
+    end
+    second_fall = done_fall_cycle;
+    note($sformatf("mbist: the pin %0d cycles ahead of mbist_done started a run, mbist_done high %0d cycles",
+                   lead, second_fall - rise));
+
+    // the owed clear walk shows through the second run
+    fork
+      for (int n = 0; n < 4; n++) begin
+        reg_read(ADDR_STATUS, value);
+        if (value !== 32'h9)
+          fail($sformatf("mbist: STATUS %08h during a run that started before the clear walk, expected 00000009",
+                         value));
+        wait_cycles(reference_run_cycles / 5);
+      end
+      wait_mbist_end("second run");
+    join
+    rise = second_fall + run_cycles;
+
+    // Poll until a read starts after the bound. The walk takes 256 cycles, so no
+    // read that completes sooner may show it over.
+    cleared = 1'b0;
+    reads = 0;
+    do begin
+      start = cycle;
+      reg_read(ADDR_STATUS, value);
+      reads++;
+      if (value[31:4] != 0 || value[2:0] != 3'b010)
+        fail($sformatf("mbist: STATUS %08h after the second run", value));
+      if (value[3]) begin
+        if (cleared)
+          fail($sformatf("mbist: STATUS bit 3 rose again %0d cycles after the second run",
+                         cycle - rise));
+        else if (start >= rise + CLEAR_WALK_CYCLES + CLEAR_HOLD_CYCLES)
+          fail($sformatf("mbist: STATUS bit 3 still set %0d cycles after the second run, bound %0d",
+                         start - rise, CLEAR_WALK_CYCLES + CLEAR_HOLD_CYCLES));
+      end else if (!cleared) begin
+        cleared = 1'b1;
+        if (cycle <= rise + CLEAR_WALK_CYCLES)
+          fail($sformatf("mbist: STATUS bit 3 clear %0d cycles after the second run, before a whole walk",
+                         cycle - rise));
+        note($sformatf("mbist: STATUS bit 3 clear %0d cycles after the second run, in read %0d",
+                       cycle - rise, reads));
+      end
+    end while (start < rise + CLEAR_WALK_CYCLES + CLEAR_HOLD_CYCLES);
   endtask
 
   // MBIST from the pin in the middle of a walk in which both lanes of every channel close
