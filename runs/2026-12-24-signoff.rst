@@ -179,8 +179,9 @@ bench is unchanged and the survivors stay open.
        writes, and STATUS bit 3 is the OR of four partitions whose clears
        run in the same cycles.
 
-The trigger-fit survivor at line 209 can be caught once the interface
-document states STATUS bit 3 for a clear that waits behind a run.
+The trigger-fit survivor at line 209 is caught from commit ``dd990cf``,
+once the interface document defined STATUS bit 3 for a clear that waits
+behind a run (see the record of STATUS bit 3 behind a second MBIST run).
 
 Not run here
 ------------

@@ -156,3 +156,11 @@ Runs
      - 0 (global route)
      - 0 router markers, 0 antenna faults, sign-off DRC clean
      - 251,632 (top cells in the final DEF)
+   * - both levels, bench with the second MBIST run, on the same layouts (sign-off, commit dd990cf)
+     - whole sign-off run on each level
+     - partition +0.420, top +0.305 (sign-off)
+     - 0.000
+     - partition +0.057, top +0.072 (sign-off, fast)
+     - not recorded
+     - sign-off DRC clean on both levels
+     - 824,400 and 251,632

@@ -13,8 +13,8 @@ APB registers and MBIST.
 ![Routed top level](runs/flux_readout_routed.png)
 
 Both levels are built by `make` to a routed, filled GDS, and the whole
-sign-off command ends **SIGNOFF PASS** on each: the partition from commit
-`9430662`, the top from commit `ccbaaf9`. The open items are listed below;
+sign-off command ends **SIGNOFF PASS** on each, both from commit
+`dd990cf`. The open items are listed below;
 the only row of `signoff/pending` is the router's own timing of one mode.
 
 **RTL freeze** is declared at commit `2251cc9`. A later RTL change needs a
@@ -25,9 +25,10 @@ synthesis does not see it.
 
 ## Targets
 
-Figures come from commit `ccbaaf9` and the layouts that it builds (the
-partition's sign-off run 4 from `9430662`, whose layout is the same, and
-the top's sign-off run from `ccbaaf9`), unless the run column names another. `runs/table.rst` lists every run, and
+Figures come from commit `dd990cf` and the layouts that it builds, whose
+flow inputs are those of the partition's sign-off run 4 (`9430662`) and
+the top's first passing run (`ccbaaf9`), unless the run column names
+another. `runs/table.rst` lists every run, and
 `runs/signoff.csv` holds the figures of the recorded sign-off runs.
 
 | Target | Specification | Measured | Run |
@@ -49,7 +50,7 @@ the top's sign-off run from `ccbaaf9`), unless the run column names another. `ru
 | antenna, density, DRC, LVS | clean, no waivers | both levels clean in sign-off; the kit deck run alone on the merged top flags only 10,240 off-grid corners inside the kit memory GDS (TopMetal2 59.70%) | sign-off runs, `make drc-top` |
 | partition power at the workload | estimate 75 to 100 mW a partition | 113.7 mW (479.5 mW for the die) | sign-off runs |
 | coverage, lines and branches | 90% | top 99.74% and 99.24%, partition 99.57% and 99.50% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | top 30 and 19, partition 26 and 15; ten survivors open | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | top 30 and 19, partition 26 and 16; nine survivors open | sign-off mutants, commit `dd990cf` |
 | scan shift through every chain at 25 MHz | no mismatch | 16 top chains of 1,608 to 1,610 flops and 4 partition chains, no mismatch | `make check-scan-shift` |
 | MBIST on the final netlist | passes | all 30 memories, STATUS 0xA, MBIST_FAIL 0 | `make check-mbist-netlist` |
 | no unknown control output after reset | four-state run | passes on the RTL | `tools/four_state.sh rtl` |
@@ -81,12 +82,17 @@ Closed:
   drop under its limit in `runs/2026-12-24-supply-grid.rst`).
 
 Open:
-- ten mutants survive the bench, though both draws pass their limits at
-  both levels: four of the partition's draw over all modules, five of its
+- nine mutants survive the bench, though both draws pass their limits at
+  both levels: four of the partition's draw over all modules, four of its
   control draw and one of the top's control draw. None shows at a port in
   a way that the specification defines (the sign-off record gives each
-  reason); one of them can be caught once the interface document states
-  what STATUS bit 3 shows while a clear walk waits behind an MBIST run;
+  reason). The tenth, in the trigger fit, is caught since `STATUS` bit 3
+  is defined for a clear walk that waits behind a second MBIST run
+  (`runs/2026-12-24-mutants.rst`);
+- the design has about 190,000 cells, against the specification's
+  estimate of 118,000, because `LANES` stays at 2 for the goal of two
+  samples a cycle a partition; each level stays inside its own cell limit
+  (`doc/physical.rst`, cell count and lanes);
 - the router's own timer reads the partition's `mbist` setup 0.126 ns short
   at the slow corner, where sign-off reads +0.420 ns (the one row of
   `signoff/pending`, which CI's check of the router's slack reads);
