@@ -95,7 +95,9 @@ Open:
   (`doc/physical.rst`, cell count and lanes);
 - the router's own timer reads the partition's `mbist` setup 0.126 ns short
   at the slow corner, where sign-off reads +0.420 ns (the one row of
-  `signoff/pending`, which CI's check of the router's slack reads);
+  `signoff/pending`, which CI's check of the router's slack reads). The
+  router's model of gate inputs that switch together makes the difference;
+  without it the router reads +0.388 ns, as in `func` (`tools/README.rst`);
 - the kit's extra rules, slit rules among them, and its stricter antenna
   deck were not run on the present top; the main rules with density
   (`make drc-top`, 61 minutes) flag only the 10,240 off-grid Metal1 pin
