@@ -188,3 +188,6 @@ and one that passes means that its check no longer sees its input.
    * - ``check-flat-ir-bad``
      - a partition run whose VDD log stops before its worst drop
      - the results cannot be read
+   * - ``check-markers-bad``
+     - a report database of the kit's decks with one marker
+     - one marker counted

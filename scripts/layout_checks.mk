@@ -1,7 +1,7 @@
 # Layout checks across both levels
 
 .PHONY: check-layout check-flat-timing check-die check-flat-ir \
-	check-flat-timing-bad check-die-bad check-flat-ir-bad
+	check-flat-timing-bad check-die-bad check-flat-ir-bad check-markers-bad
 
 FLAT_TIMING := build/checks/flat_timing
 DIE_FIGURES := build/checks/die
@@ -113,3 +113,16 @@ check-flat-ir-bad: $(FLAT_IR)/top/report.json
 	cp $(CHECK_PARTITION_RUN)/power/instances.tsv $(FLAT_IR)/bad/power/
 	sed '/Worstcase IR drop/,$$d' $(CHECK_PARTITION_RUN)/ir/VDD.log > $(FLAT_IR)/bad/ir/VDD.log
 	@$(call flat_ir,$(FLAT_IR)/bad,$(FLAT_IR)/bad/figures.txt)
+
+# Feed the marker count a report that holds one marker, which must fail
+# The report is written here in the report database's own form, so this
+# target needs no layout.
+check-markers-bad:
+	@mkdir -p build/checks/markers
+	printf '%s\n' '<?xml version="1.0" encoding="utf-8"?>' '<report-database>' \
+	  ' <categories><category><name>M1.b</name></category></categories>' \
+	  ' <cells><cell><name>flux_readout</name></cell></cells>' \
+	  ' <items><item><category>M1.b</category><cell>flux_readout</cell><multiplicity>1</multiplicity>' \
+	  '  <values><value>edge-pair: (1,1;1,2)/(1.1,1;1.1,2)</value></values></item></items>' \
+	  '</report-database>' > build/checks/markers/one_marker.lyrdb
+	python3 scripts/marker_summary.py build/checks/markers/one_marker.lyrdb

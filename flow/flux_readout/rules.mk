@@ -1,6 +1,7 @@
 # Top build rules
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top check-floorplan-top drc-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top check-floorplan-top drc-top \
+  drc-extra-top antenna-strict-top
 
 TOP := build/flux_readout
 TOP_FLOW := flow/flux_readout
@@ -208,6 +209,38 @@ drc-top: $(TOP)/final/flux_readout.gds
 	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< --topcell=flux_readout \
 	  --run_dir=$(TOP)/final/drc --mp=$(THREADS) --density_thr=1 --disable_extra_rules > $(TOP)/final/drc.log 2>&1 \
 	  || { grep -h "Violated rules" $(TOP)/final/drc.log; false; }
+
+# Run the kit's extra rules (its maximal deck: slits, filler, latch-up and
+# recommended rules) on the merged GDS, apart from the main rules
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+drc-extra-top: $(TOP)/final/flux_readout.gds
+	@echo "flow: kit's extra DRC rules on the top GDS"
+	@mkdir -p $(TOP)/final/extra
+	klayout -b -r $(KIT_DRC)/rule_decks/sg13g2_maximal.drc -rd input=$(abspath $<) -rd topcell=flux_readout \
+	  -rd report=$(abspath $(TOP)/final/extra/extra.lyrdb) -rd log=$(abspath $(TOP)/final/extra/extra.log) \
+	  -rd threads=$(THREADS) -rd run_mode=deep > $(TOP)/final/extra/klayout.log 2>&1 \
+	  || { tail -n 20 $(TOP)/final/extra/klayout.log; false; }
+	python3 scripts/marker_summary.py $(TOP)/final/extra/extra.lyrdb
+
+# Run a stricter reading of the kit's antenna deck on the merged GDS
+# The kit's deck passes a gate whose net reaches a diode at all, even when
+# only a higher metal joins them, so a gate next to a partition's edge can
+# pass with the diode beyond the edge. This reading counts a diode only on
+# the net's own layers. The deck is rewritten at run time from the kit's.
+antenna-strict-top: $(TOP)/final/flux_readout.gds
+	@echo "flow: stricter antenna reading of the top GDS"
+	@mkdir -p $(TOP)/final/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)/rule_decks'|" \
+	  $(KIT_DRC)/rule_decks/antenna.drc > $(TOP)/final/antenna/strict.drc
+	@test $$(diff $(KIT_DRC)/rule_decks/antenna.drc $(TOP)/final/antenna/strict.drc | grep -c '^>') -eq 4 \
+	  || { echo "antenna: the kit's deck no longer has the lines that the stricter reading rewrites"; false; }
+	klayout -b -r $(TOP)/final/antenna/strict.drc -rd input=$(abspath $<) -rd topcell=flux_readout \
+	  -rd report=$(abspath $(TOP)/final/antenna/antenna.lyrdb) -rd log=$(abspath $(TOP)/final/antenna/antenna.log) \
+	  -rd threads=$(THREADS) -rd run_mode=deep > $(TOP)/final/antenna/klayout.log 2>&1 \
+	  || { tail -n 20 $(TOP)/final/antenna/klayout.log; false; }
+	python3 scripts/marker_summary.py $(TOP)/final/antenna/antenna.lyrdb
 
 # Read the top's supply grid with a fixed power in each partition
 # A trial measurement, quicker than sign-off's drop analysis and without its

@@ -121,11 +121,14 @@ lists with their versions and the steps they run.
 | `make check-scan-shift check-mbist-netlist` | the gate-level runs of the final netlist (`tests/README.rst`) |
 | `make check-floorplan-top check-route` | the floorplan and routed-result checks |
 | `make drc-top` | the kit's DRC deck on the merged top GDS, about 50 minutes |
+| `make antenna-strict-top` | the kit's antenna deck on the merged top GDS, with a diode counted only on the layers that join it to the gate, about 25 minutes |
+| `make drc-extra-top` | the kit's extra rules (its maximal deck) on the merged top GDS, on one core |
 | `make grid-trial-top` | a quick drop trial of the top's grid with a fixed power in each partition (`runs/2026-12-24-supply-grid.rst`) |
 
 Each own check has a target that feeds it a bad input and must fail:
 `check-flat-timing-bad`, `check-die-bad`, `check-flat-ir-bad`,
-`check-scan-shift-fault` and `check-mbist-netlist-fault`.
+`check-scan-shift-fault`, `check-mbist-netlist-fault` and
+`check-markers-bad` (the marker count of the kit's decks).
 
 Documents: `doc/specification.rst` (the plan and specification),
 `doc/interface.rst` (ports and registers), `doc/design_review.rst`,
