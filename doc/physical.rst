@@ -65,6 +65,30 @@ that the memories leave free, which reads 73.4 % in the sign-off sense.
 The floorplan check (``scripts/check_floorplan.py``) holds the reading
 above to 62 % +- 3.
 
+Die outline at RTL freeze
+------------------------
+
+The frozen design places 1,473,023 um2 in each partition (805,329 um2 of
+cells, buffers and ties, and 667,694 um2 of memories) and 403,432 um2 at
+the top (217,071 um2 of cells and 186,361 um2 of memories), 6,295,524 um2
+in all. At 62 % the die's core is then 10,154,071 um2. With the present
+margins round the core this gives the following outlines.
+
+.. list-table:: Die at 62 % from the placed area
+   :header-rows: 1
+
+   * - Aspect
+     - Die
+   * - 1.26 : 1, as the present core
+     - 3,593 x 2,865 um
+   * - 1.30 : 1
+     - 3,653 x 2,817 um
+
+The present die of 3731.04 x 2974.86 um places the same area at 58.16 %
+(``make check-die``). Two partitions side by side with the channel already
+take 3,731 um, so the smaller outline needs narrower partitions and a
+narrower spine, not only a tighter placement.
+
 Floorplan
 ---------
 
