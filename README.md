@@ -47,7 +47,7 @@ another. `runs/table.rst` lists every run, and
 | static IR drop, flat with the TopMetal1 leg | 1.6% at the workload, 2% at 1.25 times | 1.34% on VDD, 1.16% on VSS (1.68% and 1.45% at 1.25 times) | `make check-flat-ir` |
 | spare gates and scan flops | 1% of instances, within 150 um | 2.17%, 149.85 um | `make check-die` |
 | decap | 4% of cell area a partition | 4.42% | `make check-die` |
-| antenna, density, DRC, LVS | clean, no waivers | both levels clean in sign-off; the kit deck run alone on the merged top flags only 10,240 off-grid corners inside the kit memory GDS (TopMetal2 59.70%) | sign-off runs, `make drc-top` |
+| antenna, density, DRC, LVS | clean, no waivers | both levels clean in sign-off; on the merged top, the kit's main rules flag only 10,240 off-grid corners and its extra rules only 2 Via1 end caps, all inside the kit memory GDS (TopMetal2 59.70%); the stricter antenna reading flags none | sign-off runs, `make drc-top`, `make drc-extra-top`, `make antenna-strict-top` (`runs/2026-12-24-kit-decks.rst`) |
 | partition power at the workload | estimate 75 to 100 mW a partition | 113.7 mW (479.5 mW for the die) | sign-off runs |
 | coverage, lines and branches | 90% | top 99.74% and 99.24%, partition 99.57% and 99.50% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | top 30 and 19, partition 26 and 16; nine survivors open | sign-off mutants, commit `dd990cf` |
@@ -98,10 +98,13 @@ Open:
   `signoff/pending`, which CI's check of the router's slack reads). The
   router's model of gate inputs that switch together makes the difference;
   without it the router reads +0.388 ns, as in `func` (`tools/README.rst`);
-- the kit's extra rules, slit rules among them, and its stricter antenna
-  deck were not run on the present top; the main rules with density
-  (`make drc-top`, 61 minutes) flag only the 10,240 off-grid Metal1 pin
-  corners that lie inside the kit's own memory GDS.
+- the kit's decks beyond sign-off flag markers only inside the kit's own
+  memory layout on the merged top: the main rules with density
+  (`make drc-top`, 61 minutes) 10,240 off-grid Metal1 pin corners, and the
+  extra rules (`make drc-extra-top`, 114 minutes on one core) two Via1 end
+  caps (M2.c1) in the two-port memory's row decoder, which the kit's memory
+  GDS alone also shows when rotated. The stricter antenna reading flags
+  nothing (`runs/2026-12-24-kit-decks.rst`).
 
 ## Using the repository
 
@@ -122,7 +125,7 @@ lists with their versions and the steps they run.
 | `make check-floorplan-top check-route` | the floorplan and routed-result checks |
 | `make drc-top` | the kit's DRC deck on the merged top GDS, about 50 minutes |
 | `make antenna-strict-top` | the kit's antenna deck on the merged top GDS, with a diode counted only on the layers that join it to the gate, about 25 minutes |
-| `make drc-extra-top` | the kit's extra rules (its maximal deck) on the merged top GDS, on one core |
+| `make drc-extra-top` | the kit's extra rules (its maximal deck) on the merged top GDS, about 2 hours on one core |
 | `make grid-trial-top` | a quick drop trial of the top's grid with a fixed power in each partition (`runs/2026-12-24-supply-grid.rst`) |
 
 Each own check has a target that feeds it a bad input and must fail:
