@@ -105,6 +105,11 @@ Open:
   caps (M2.c1) in the two-port memory's row decoder, which the kit's memory
   GDS alone also shows when rotated. The stricter antenna reading flags
   nothing (`runs/2026-12-24-kit-decks.rst`).
+- the merged top GDS holds some memory cells' shapes two or three times
+  (12,996 exact duplicates among about 1.12 million shapes in its cells),
+  because the kit's memory GDS files and the partitions' GDS bring cells
+  of the same names and the merge adds their shapes together. Each copy
+  lies on the other, and sign-off's DRC and LVS pass.
 
 ## Using the repository
 
