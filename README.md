@@ -108,8 +108,10 @@ Open:
 - the merged top GDS holds some memory cells' shapes two or three times
   (12,996 exact duplicates among about 1.12 million shapes in its cells),
   because the kit's memory GDS files and the partitions' GDS bring cells
-  of the same names and the merge adds their shapes together. Each copy
-  lies on the other, and sign-off's DRC and LVS pass.
+  of the same names and the merge adds their shapes together. The 37 cells
+  that both kit memory files hold differ only in how their shapes are
+  split, with the same merged geometry, labels and instances, so the added
+  copies change no layer; sign-off's DRC and LVS pass.
 
 ## Using the repository
 
