@@ -80,3 +80,10 @@ min = 2.0
 [[goal]]
 figure = "bench_max_flux_latency_cycles"
 max = 33
+
+# Outline fixed at RTL freeze: 62% starting utilization of the frozen design's
+# placed area (6,295,524 um2) gives a core of 10,154,071 um2, and with the
+# pin and tap margins a die of about 3,653 x 2,817 um at 1.3:1.
+[[goal]]
+figure = "die_area_um2"
+max = 10300000
