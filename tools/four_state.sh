@@ -8,25 +8,31 @@ fail() {
   exit 1
 }
 
-usage="tools/four_state.sh rtl [REPLACEMENT.sv...] | netlist NETLIST.v... (and +PLUSARG for the bench)"
+usage="tools/four_state.sh rtl [REPLACEMENT.sv...] | netlist NETLIST.v... | final [--fault] (and +PLUSARG for the bench)"
 mode=${1:-}
 [ $# -gt 0 ] && shift
 case "$mode" in
-  rtl | netlist) ;;
+  rtl | netlist | final) ;;
   *) fail "usage: $usage" ;;
 esac
 
 # Split plusargs from files
 plusargs=()
 files=()
+fault=0
 for word in "$@"; do
   case "$word" in
     +*) plusargs+=("$word") ;;
+    --fault) fault=1 ;;
     *) files+=("$word") ;;
   esac
 done
+[ $fault -eq 0 ] || [ "$mode" = final ] || fail "--fault needs final; usage: $usage"
+[ ${#files[@]} -eq 0 ] || [ "$mode" != final ] || fail "final takes no files; usage: $usage"
 
 out=build/four_state
+[ "$mode" = final ] && out=build/gatecheck/four_state
+[ $fault -eq 1 ] && out=${out}_fault
 seed=${SEED:-1}
 bench=tests/four_state/four_state_tb.sv
 mkdir -p "$out" || fail "cannot make $out"
@@ -63,9 +69,41 @@ if [ "$mode" = rtl ]; then
     done
     design_files+=("$file")
   done <<<"$listed"
-else
+elif [ "$mode" = netlist ]; then
   [ ${#files[@]} -gt 0 ] || fail "no netlist given; usage: $usage"
   design_files=("${files[@]}")
+else
+  partition_database=${PARTITION_DATABASE:-build/flux_partition/final/flux_partition.odb}
+  partition_verilog=${partition_database%.odb}.v
+  top_netlist=${TOP_NETLIST:-build/flux_readout/final/flux_readout.v}
+  [ -f "$top_netlist" ] || fail "missing $top_netlist"
+
+  # Take the partition's netlist beside its final database, or write it from the database
+  # A Verilog file older than the database is stale, so it is written again.
+  partition_netlist=$out/flux_partition.v
+  if [ -f "$partition_verilog" ] && ! [ "$partition_verilog" -ot "$partition_database" ]; then
+    cp "$partition_verilog" "$partition_netlist" || fail "cannot copy $partition_verilog"
+    echo "four-state: partition netlist $partition_verilog"
+  else
+    [ -f "$partition_database" ] || fail "missing $partition_database"
+    command -v laypnr >/dev/null || fail "laypnr is not on PATH"
+    env DATABASE="$partition_database" NETLIST="$partition_netlist" \
+      laypnr -no_init -threads 4 -exit tools/write_netlist.tcl > "$out/write_netlist.log" 2>&1 \
+      || { tail -n 20 "$out/write_netlist.log"; fail "cannot write the netlist of $partition_database"; }
+    echo "four-state: partition netlist written from $partition_database"
+  fi
+  cp "$top_netlist" "$out/flux_readout.v" || fail "cannot copy $top_netlist"
+  top_netlist=$out/flux_readout.v
+
+  # Cut the reset of the MBIST controller's done flop in a copy of the top
+  # The flop holds its value until a run ends, so mbist_done should stay unknown.
+  if [ $fault -eq 1 ]; then
+    command -v python3 >/dev/null || fail "python3 is not on PATH"
+    python3 tests/four_state/cut_reset.py "$top_netlist" 'u_mbist_controller.done$_DFFE_PP0P_' \
+      "$out/flux_readout.cut.v" || fail "cannot write the copy with a cut reset"
+    top_netlist=$out/flux_readout.cut.v
+  fi
+  design_files=("$top_netlist" "$partition_netlist")
 fi
 
 # Write the file list

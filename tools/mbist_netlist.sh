@@ -8,19 +8,24 @@ fail() {
   exit 1
 }
 
-usage="tools/mbist_netlist.sh [--fault]"
+usage="tools/mbist_netlist.sh [--timed] [--fault]"
 fault=0
-case "${1:-}" in
-  "") ;;
-  --fault) fault=1 ;;
-  *) fail "usage: $usage" ;;
-esac
+timed=0
+for word in "$@"; do
+  case "$word" in
+    --fault) fault=1 ;;
+    --timed) timed=1 ;;
+    *) fail "usage: $usage" ;;
+  esac
+done
 
 partition_database=${PARTITION_DATABASE:-build/flux_partition/final/flux_partition.odb}
 partition_verilog=${partition_database%.odb}.v
 top_netlist=${TOP_NETLIST:-build/flux_readout/final/flux_readout.v}
+corner=${CORNER:-fast}
 out=build/gatecheck/mbist_netlist
-[ $fault -eq 1 ] && out=build/gatecheck/mbist_netlist_fault
+[ $timed -eq 1 ] && out=${out}_timed_$corner
+[ $fault -eq 1 ] && out=${out}_fault
 mkdir -p "$out" || fail "cannot make $out"
 
 # Find the simulator, the layout tool and the kit
@@ -56,14 +61,72 @@ else
   echo "mbist netlist: partition netlist written from $partition_database"
 fi
 cp "$top_netlist" "$out/flux_readout.v" || fail "cannot copy $top_netlist"
+top_netlist_source=$top_netlist
 top_netlist=$out/flux_readout.v
 
 # Stick one read data bit of the event FIFO's macro in a copy of the top
 # Only MBIST_FAIL bit 28 should then be set.
-if [ $fault -eq 1 ]; then
+if [ $fault -eq 1 ] && [ $timed -eq 0 ]; then
   python3 tests/mbist_netlist/stick_bit.py "$top_netlist" u_event_fifo.u_memory.u_macro A_DOUT 5 1 \
     "$out/flux_readout.stuck.v" || fail "cannot write the copy with a stuck bit"
   top_netlist=$out/flux_readout.stuck.v
+fi
+
+# Write the delays of both levels in the MBIST mode at one corner and join them
+timing=(-nospecify)
+if [ $timed -eq 1 ]; then
+  case "$corner" in
+    fast) delays=min ;;
+    slow) delays=max ;;
+    *) fail "CORNER must be fast or slow, not $corner" ;;
+  esac
+  command -v laypnr >/dev/null || fail "laypnr is not on PATH"
+  [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+  views=${PARTITION_VIEWS:-build/flux_partition/views}
+  top_database=${TOP_DATABASE:-${top_netlist_source%.v}.odb}
+  start=$SECONDS
+  for level in flux_partition flux_readout; do
+    database=$partition_database
+    [ $level = flux_readout ] && database=$top_database
+    [ -f "$database" ] || fail "missing $database"
+    env LEVEL=$level MODE=mbist CORNER="$corner" DATABASE="$database" VIEWS="$views" \
+      SPEF="$out/$level.$corner.spef" SDF="$out/$level.$corner.sdf" \
+      laypnr -no_init -threads 4 -exit tests/scan_shift/write_sdf.tcl > "$out/$level.$corner.sdf.log" 2>&1 \
+      || { tail -n 20 "$out/$level.$corner.sdf.log"; fail "cannot write the $corner SDF of $level"; }
+  done
+  rm -rf "$out/joined"
+  mkdir -p "$out/joined" || fail "cannot make $out/joined"
+  python3 tests/scan_shift/merge_sdf.py "$out/flux_readout.$corner.sdf" "$out/flux_partition.$corner.sdf" \
+    "$out/joined" || fail "cannot join the SDF files"
+  echo "mbist netlist: SDF of both levels written and joined in $((SECONDS - start)) s"
+
+  # Take out the checks of the scan data pins
+  # Scan stays off through the run, so SCD selects nothing, but the kit's model checks it
+  # whatever SCE holds. Where a chain passes from the APB domain to the core domain, SCD
+  # changes at any time against the clock. The model's own zero limits stay in place.
+  python3 tests/mbist_netlist/drop_scan_checks.py "$out/joined/flux_readout.sdf" "$out"/joined/u_partition_[0-3].sdf \
+    || fail "cannot take out the scan data checks"
+
+  # Slow one wire of the MBIST controller in a copy of the top's SDF
+  # The wire into the D pin of bist_addr[0] gets 6 ns more, so the bit lands after the next
+  # edge and is taken a cycle late, without a timing check seeing it. Every macro should fail.
+  top_sdf=$out/joined/flux_readout.sdf
+  if [ $fault -eq 1 ]; then
+    python3 tests/mbist_netlist/slow_wire.py "$top_sdf" 'u_mbist_controller.bist_addr[0]$_DFFE_PP0P_' D 6.0 \
+      "$out/joined/flux_readout.slow.sdf" || fail "cannot write the SDF copy with a slow wire"
+    top_sdf=$out/joined/flux_readout.slow.sdf
+  fi
+
+  timing=(-sdf "$delays:mbist_netlist_tb.dut=$top_sdf")
+  for partition in 0 1 2 3; do
+    timing+=(-sdf "$delays:mbist_netlist_tb.dut.u_partition_$partition=$out/joined/u_partition_$partition.sdf")
+  done
+  # Let the timing checks report without setting X, and judge the report after the run
+  # A synchronizer's first stage that goes X would spread it through the design, where a real
+  # flop settles to 0 or 1.
+  rm -f "$out/violations.txt"
+  timing+=(+neg_tchk -tchk_report "$out/violations.txt")
+  echo "mbist netlist: $corner corner, $delays delays of the joined SDF"
 fi
 
 # Write the file list
@@ -77,20 +140,57 @@ done
 echo "mbist netlist: file list $list"
 
 # Run the bench
-# The cells' specify blocks are left out, so the kit's cells run at zero delay.
+# Without SDF the cells' specify blocks are left out, so the kit's cells run at zero delay.
 log=$out/mbist.log
 start=$SECONDS
-poppy sim -f "$list" --top mbist_netlist_tb -nospecify --threads 4 --build-threads 4 --cache "$out/cache" \
+poppy sim -f "$list" --top mbist_netlist_tb "${timing[@]}" --threads 4 --build-threads 4 --cache "$out/cache" \
   2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 echo "mbist netlist: simulator ended after $((SECONDS - start)) s with exit code $status, log $log"
 
-# Judge the run
-if [ "$status" -eq 0 ] && grep -qx "MBIST netlist check passed" "$log" && ! grep -q "^ERROR" "$log"; then
+# Require every SDF file to match every cell
+reason=""
+if [ $timed -eq 1 ]; then
+  [ "$(grep -c '^\[sdf\].*(0 not found, 0 CELLTYPE mismatch).*parse errors 0' "$log")" -eq 5 ] \
+    || reason="an SDF file did not match every cell"
+fi
+
+# Judge the timing violations from the release of the resets on
+# Rows before the release come from the X start settling through the logic while both resets
+# are held. The first stage of a synchronizer takes asynchronous data, and both stages of a
+# reset synchronizer see the raw reset, so their rows are counted but allowed.
+if [ $timed -eq 1 ] && [ -z "$reason" ]; then
+  release_ns=$(sed -n 's/^\[\([0-9.]*\) ns\] resets released$/\1/p' "$log" | head -n 1)
+  if [ -z "$release_ns" ]; then
+    reason="no release of the resets in $log"
+  elif ! [ -f "$out/violations.txt" ]; then
+    reason="no violation report $out/violations.txt"
+  else
+    summary=$(awk -F'\t' -v release="$release_ns" '
+      NR == 1 { if ($1 != "t" || $2 != "instance" || $4 != "check") bad++; next }
+      $1 !~ /^[0-9]+$/ || NF < 8 { bad++; next }
+      $1 < release * 1000 { early++; next }
+      $2 ~ /\.u_[a-z_]+_sync\.stage_1\$/ && $4 ~ /setup|hold/ { allowed++; next }
+      $2 ~ /\.u_(core|apb)_reset\.stage_[12]\$/ && $4 ~ /recovery|removal|recrem/ { allowed++; next }
+      { judged++; if (!first) first = $2 " " $4 " at " $1 " ps" }
+      END { printf "%d %d %d %d %s\n", bad, early, allowed, judged, first }' "$out/violations.txt")
+    read -r unparsed early allowed judged first <<<"$summary"
+    [[ "$unparsed $judged" =~ ^[0-9]+\ [0-9]+$ ]] || fail "cannot read $out/violations.txt"
+    echo "mbist netlist: timing violations $early before the release at $release_ns ns (not judged)," \
+      "$allowed at synchronizers, $judged others"
+    if [ "$unparsed" -gt 0 ]; then
+      reason="$unparsed unparsed lines in $out/violations.txt"
+    elif [ "$judged" -gt 0 ]; then
+      reason="$judged timing violations, the first at $first, see $out/violations.txt"
+    fi
+  fi
+fi
+if [ -z "$reason" ] && [ "$status" -eq 0 ] && grep -qx "MBIST netlist check passed" "$log" \
+  && ! grep -q "^ERROR" "$log"; then
   echo "MBIST NETLIST PASS"
   exit 0
 fi
-reason=$(grep -m1 -o "MBIST netlist check failed: .*" "$log" | sed 's/^MBIST netlist check failed: //')
+[ -n "$reason" ] || reason=$(grep -m1 -o "MBIST netlist check failed: .*" "$log" | sed 's/^MBIST netlist check failed: //')
 [ -n "$reason" ] || reason=$(grep -m1 -iE "error|fatal" "$log")
 [ -n "$reason" ] || reason="simulator exited with code $status and no verdict"
 fail "$reason"
