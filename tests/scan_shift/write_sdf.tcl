@@ -1,8 +1,12 @@
-# Delays of one level in scan shift
+# Delays of one level in one mode
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set level $::env(LEVEL)
 set corner $::env(CORNER)
+set mode scan_shift
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
@@ -22,11 +26,11 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_pa
 write_spef $::env(SPEF)
 read_spef $::env(SPEF)
 
-# Time the shift mode with the built tree
+# Time the mode with the built tree
 set ::clock_tree_built 1
-read_sdc constraints/${level}_scan_shift.sdc
+read_sdc constraints/${level}_${mode}.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-# Write every arc, also those that the shift mode holds constant
+# Write every arc, also those that the mode holds constant
 write_sdf -no_timestamp -compute_unused_arcs $::env(SDF)
