@@ -90,8 +90,11 @@ check-die-bad: $(DIE_INPUTS)
 # Run the sign-off drop analysis of the top
 # A run whose drop misses the top's own limit still serves, so only a run
 # that ends without a verdict stops here. The run prints passed items too,
-# so that the drop lines stand in its log whether they pass or not.
-$(FLAT_IR)/top/report.json: $(CHECK_TOP)/final/flux_readout.def $(abspath $(CHECK_PARTITION_RUN))/report.json
+# so that the drop lines stand in its log whether they pass or not. The
+# configuration sets the span of the workload that gives the power, so a
+# change to it redoes the run.
+$(FLAT_IR)/top/report.json: $(CHECK_TOP)/final/flux_readout.def $(abspath $(CHECK_PARTITION_RUN))/report.json \
+  signoff/flux_readout.toml
 	@mkdir -p $(FLAT_IR)
 	@echo "flat ir: the top's drop analysis, some minutes"
 	signoff run signoff/flux_readout.toml --only ir -v -j $(THREADS) --out $(@D) > $(FLAT_IR)/top.log 2>&1 \

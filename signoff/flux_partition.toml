@@ -30,6 +30,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Power over the span of the workload in which every record is open, which the
+# bench prints
+[power]
+from_ns = "records_open_from_ns"
+to_ns = "records_open_to_ns"
+
 # Port budgets of the partition, which registers every input and output at its pins
 [[timing.port]]
 name = "sample_*"

@@ -30,6 +30,12 @@ sdc = ["constraints/flux_readout_scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/flux_readout_mbist.sdc"]
 
+# Power over the span of the workload in which every record is open, which the
+# bench prints
+[power]
+from_ns = "records_open_from_ns"
+to_ns = "records_open_to_ns"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]

@@ -637,6 +637,61 @@ module flux_readout_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Span of the workload in which every record is open
+  // ---------------------------------------------------------------------------
+
+  // The model's walk runs as it takes sample 31 of channel 127. The design's walk starts once
+  // that channel's flux word is written, so at most the longest flux latency later, and ends
+  // 3,840 cycles after its start. Every record is therefore open from the last opening walk of
+  // the model plus both, until the model's first walk that closes a record. Sign-off takes the
+  // workload's power over this span.
+  localparam int WALK_CYCLES = 3840;
+
+  real all_open_ns   [4];
+  real first_close_ns[4];
+  bit  span_printed;
+
+  initial begin
+    span_printed = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      all_open_ns[p] = -1.0;
+      first_close_ns[p] = -1.0;
+    end
+  end
+
+  always @(posedge core_clk) if (bench_key == BENCH_KEY && test_name == "workload" && !span_printed) begin
+    real from_ns, to_ns;
+    bit  closed_everywhere;
+
+    // note when each partition has every record open, and when the first one closes
+    for (int p = 0; p < 4; p++) begin
+      int open;
+      open = 0;
+      for (int l = 0; l < 2; l++)
+        for (int c = 0; c < CHANNELS; c++) open += int'(trigger_state[p][l][c][15]);
+      if (all_open_ns[p] < 0.0 && open == 2 * CHANNELS) all_open_ns[p] = $realtime;
+      if (all_open_ns[p] >= 0.0 && first_close_ns[p] < 0.0 && open < 2 * CHANNELS) first_close_ns[p] = $realtime;
+    end
+
+    // print the span once every partition has closed a record
+    closed_everywhere = 1'b1;
+    for (int p = 0; p < 4; p++) closed_everywhere &= first_close_ns[p] >= 0.0;
+    if (closed_everywhere) begin
+      from_ns = 0.0;
+      to_ns = first_close_ns[0];
+      for (int p = 0; p < 4; p++) begin
+        if (all_open_ns[p] > from_ns) from_ns = all_open_ns[p];
+        if (first_close_ns[p] < to_ns) to_ns = first_close_ns[p];
+      end
+      from_ns += real'(max_latency + WALK_CYCLES) * period_ns;
+      note($sformatf("workload: every record is open from %0.1f to %0.1f ns", from_ns, to_ns));
+      $display("FIGURE records_open_from_ns %0.1f", from_ns);
+      $display("FIGURE records_open_to_ns %0.1f", to_ns);
+      span_printed = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Event checker and sink
   // ---------------------------------------------------------------------------
 
