@@ -18,8 +18,7 @@ The die follows from the partition's abstract. With the partition ``W`` by
 ``H``, the core is ``2 W + 2 h_x + c`` wide and ``2 H + 2 h_y + s`` tall,
 where ``h_x`` and ``h_y`` are the halo between the partitions and the core
 edge, ``c`` is the channel and ``s`` the spine. The die adds a margin of
-10.08 um (x) and 11.34 um (y) on every side for the pins and the supply
-taps. Widths count in sites of 0.48 um and heights in rows of 3.78 um, so
+5.28 um (x) and 11.34 um (y) on every side for the pins and the supply taps. Widths count in sites of 0.48 um and heights in rows of 3.78 um, so
 ``W`` and ``H`` are first rounded up to whole sites and rows, and every
 macro lands on the row grid. The layout settings compute the die from the
 LEF, so a new abstract of another size gives a new die without edits.
@@ -34,31 +33,31 @@ so the spine now leaves about 100 um on either side of that memory. The channel 
 the 125 north pins down to the spine on Metal2 and Metal4 and is as wide as
 the limit of 40 um allows.
 
-.. list-table:: Floorplan for a partition of 1815.36 x 1292.76 um
+.. list-table:: Floorplan for a partition of 1815.36 x 1186.92 um
    :header-rows: 1
 
    * - Item
      - Value
    * - partition ``W`` x ``H`` (whole sites and rows)
-     - 1815.36 x 1292.76 um
+     - 1815.36 x 1186.92 um
    * - halo ``h_x``, ``h_y``
      - 20.16 um, 22.68 um
    * - channel ``c``
-     - 39.84 um, x = 1845.60 to 1885.44 (40 um at most)
+     - 39.36 um, x = 1840.80 to 1880.16 (40 um at most)
    * - spine ``s``
-     - 321.30 um, y = 1326.78 to 1648.08
+     - 321.30 um, y = 1220.94 to 1542.24
    * - core
-     - (10.08, 11.34) to (3720.96, 2963.52), 3710.88 x 2952.18 um
+     - (5.28, 11.34) to (3715.68, 2751.84), 3710.40 x 2740.50 um
    * - die
-     - 3731.04 x 2974.86 um, 1.25 : 1
+     - 3720.96 x 2763.18 um (10,281,682 um2), 1.35 : 1
    * - ``u_partition_0``, ``u_partition_1``
-     - (30.24, 34.02) and (1885.44, 34.02), R0
+     - (25.44, 34.02) and (1880.16, 34.02), R0
    * - ``u_partition_2``, ``u_partition_3``
-     - (30.24, 1648.08) and (1885.44, 1648.08), MX
+     - (25.44, 1542.24) and (1880.16, 1542.24), MX
    * - capture memory
-     - (899.52, 1425.06), MX
+     - (894.72, 1319.22), MX
    * - event FIFO
-     - (2916.00, 1508.22), R0
+     - (2910.72, 1402.38), R0
 
 Positions are lower-left corners in um. With an abstract whose width or
 height is not a whole number of sites or rows, the placed channel and spine
@@ -67,8 +66,9 @@ come out a little wider than planned.
 Spine and channels
 ------------------
 
-Both memories (``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um)
-turn their pins up, to logic of their own. The event FIFO stands R0 with
+Both memories are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um),
+whose pins lie on one long edge, and each faces logic of its own: the event
+FIFO its pins south and the capture memory its pins north. The event FIFO stands R0 with
 its top edge five rows under the north row, flush with the east
 partitions' east edge and next to the event pins. The capture memory stands
 MX in the middle of the spine's height, 161 um west of the channel, so the
@@ -129,8 +129,8 @@ Power grid
 
 TopMetal2 carries supply only. Its straps run east and west across the core
 in the bands that the partitions' TopMetal2 fill leaves free, which the
-partition's physical design document gives as its hand-off rule: 17 bands
-80.83 um apart, the first centred 0.26 um below the partition's south edge
+partition's physical design document gives as its hand-off rule: 15 bands
+84.82 um apart, the first centred 0.28 um below the partition's south edge
 in its own frame. Each band takes one strap 28 um wide. The bands are
 symmetric about the partition's midline, so the MX row takes its straps at
 the same offsets from its lower edge as the R0 row does. Each row of
@@ -145,8 +145,8 @@ Each memory's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright
 on Metal4 and are crossed by Metal5 stripes that join the spine's TopMetal1
 straps.
 
-The partitions' TopMetal1 pins stop 10.71 um short of both edges, so the
-outermost strap of each row crosses the pin ends by 3.03 um and reaches
+The partitions' TopMetal1 pins stop about 11 um short of both edges, so the
+outermost strap of each row crosses the pin ends by 2.60 to 3.01 um and reaches
 14.26 um beyond the partition. At the pin edge this strap bridges into the
 spine and lands vias on the spine's TopMetal1 straps, one net at each spine
 edge. At the far edge it is the first strap that the supply taps meet.
@@ -154,7 +154,7 @@ The grid builder also joins the TopMetal1 stubs in the halo beyond each row
 by a TopMetal2 strip 2 um wide. Where such a strip stands closer than 5 um
 to a strap, which the kit asks beside a wide strap (TM2.bR), the grid script
 moves it, with its vias, to 5.5 um from the strap (at the south edge, to
-y = 12.26 to 14.26 um).
+y = 12.24 to 14.24 um).
 
 .. list-table:: TopMetal2 straps (y of the strap centres in um)
    :header-rows: 1
@@ -165,27 +165,27 @@ y = 12.26 to 14.26 um).
      - Nets from south to north
      - Bridge to the spine
    * - south, R0 at y = 34.02
-     - 33.76, VSS
-     - 1327.04, VSS
+     - 33.74, VSS
+     - 1221.22, VSS
      - VSS, VDD, VSS and so on
-     - VSS, y = 1313.04 to 1341.04
-   * - north, MX at y = 1648.08
+     - VSS, y = 1207.22 to 1235.22
+   * - north, MX at y = 1542.24
      - 1647.82, VDD
-     - 2941.10, VDD
+     - 2729.44, VDD
      - VDD, VSS, VDD and so on
-     - VDD, y = 1633.82 to 1661.82
+     - VDD, y = 1527.96 to 1555.96
 
 The partitions also keep their fill out of the gap between the two
 outermost bands at each edge. In each row the net of the band next to the
 far edge has only two taps on its edge (VDD in the south row, VSS in the
 north row), so its straps carry the most current, and two more straps of
-that net, 18.90 um wide, fill the gap, 5 um from each other and from the
-neighbouring straps (south row: y = 52.76 to 71.66 and 76.66 to 95.56 um;
-north row: y = 2879.27 to 2898.17 and 2903.17 to 2922.07 um). Every TopMetal2
+that net, 20.90 um wide, fill the gap, 5 um from each other and from the
+neighbouring straps (south row: y = 52.74 to 73.64 and 78.64 to 99.54 um;
+north row: y = 2663.62 to 2684.52 and 2689.52 to 2710.42 um). Every TopMetal2
 shape of the top stays at 30 um wide or less, above which the kit asks for
 slits.
 
-Straps and partition fill together cover 59.70 % of the die, against the
+Straps and partition fill together cover 56.82 % of the die, against the
 kit's limit of 70 %.
 
 Each rail is fed at five taps where the SoC's supply rings cross the north
@@ -198,21 +198,21 @@ of the other net, that strap is cut 3 um either side of it. The taps of the
 second net at each edge run across the gap's two straps and end on the far
 side of the second band's strap.
 
-.. list-table:: Supply taps (x in um; north edge at y = 2974.86, south at y = 0)
+.. list-table:: Supply taps (x in um; north edge at y = 2763.18, south at y = 0)
    :header-rows: 1
 
    * - Net
      - North edge
      - South edge
    * - VDD
-     - 621.84, 1865.52, 3109.20
-     - 1243.68, 2487.36
+     - 620.16, 1860.48, 3100.80
+     - 1240.32, 2480.64
    * - VSS
-     - 1243.68, 2487.36
-     - 621.84, 1865.52, 3109.20
+     - 1240.32, 2480.64
+     - 620.16, 1860.48, 3100.80
 
 For a static drop analysis you give these points as the power sources, 5 um
-inside the die edge (y = 2969.86 and 5.00), on TopMetal2. The tap pins are
+inside the die edge (y = 2758.18 and 5.00), on TopMetal2. The tap pins are
 the block's only supply pins, so an analysis that feeds a net over its pins
 uses them as they are.
 
@@ -269,39 +269,41 @@ strong cell at each end to the mux, whose output gets its own tree.
      - Latest
    * - partition clock pins
      - 2.55
-     - 2.72
-     - 2.89
+     - 2.71
+     - 2.88
    * - partitions' registers, by their views
-     - 3.23
-     - 3.68
+     - 3.25
+     - 3.69
      - 4.14
    * - top's ``core_clk`` registers
-     - 3.42
-     - 3.74
-     - 4.23
+     - 3.49
+     - 3.78
+     - 4.19
    * - top's registers behind clock gates
-     - 3.48
-     - 3.75
-     - 4.11
+     - 3.61
+     - 3.92
+     - 4.23
    * - APB registers on ``core_clk`` in test mode
-     - 3.38
-     - 3.74
-     - 4.01
+     - 3.42
+     - 3.68
+     - 3.95
 
 Insertion from ``core_clk`` to any register, partitions included, is at
 most 4.23 ns at the slow corner against the 5.1 ns allowed. The skew over
-both levels is 0.56 ns on mean arrivals and 1.00 ns with the early and late
+both levels is 0.55 ns on mean arrivals and 0.98 ns with the early and late
 derates in full, of which the partitions' own tree takes 0.55 ns. The
-capture memory stands 0.38 ns and the event FIFO 0.32 ns ahead of its
-collar. These figures come from the partition's views, since flat timing
-across both levels is not yet run.
+capture memory stands 0.31 ns and the event FIFO 0.24 ns ahead of its
+collar. These figures come from the routed top with the partition's views
+(``build/flux_readout/route/clock.txt``); ``make check-flat-timing`` gives
+them over both netlists.
 
 Routing and fill
 ----------------
 
 Before global routing an ``sg13g2_antennanp`` diode is placed beside every
 partition input and beside every gate that a partition output drives,
-since the partition's abstract states no antenna areas. Global routing
+since the checker sees a partition only through the antenna areas of its
+abstract. Global routing
 keeps 15 % of Metal2, 10 % of Metal3, none of Metal4 and 5 % of Metal5
 and TopMetal1 in reserve, and repair there prices wires at 1.5 times the kit's capacitance,
 because the spine's long parallel wires extract that much higher. After

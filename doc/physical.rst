@@ -1,7 +1,7 @@
 Physical design of the partition
 ================================
 
-``flux_partition`` is laid out as a hard block of 1815.36 x 1292.76 um with
+``flux_partition`` is laid out as a hard block of 1815.36 x 1186.92 um with
 all of its pins on the north edge, which faces the spine of the top. It
 holds the seven memories of one partition, about 53,000 placed cells, and a
 power grid on Metal5 and TopMetal1 whose TopMetal1 straps are the block's
@@ -14,7 +14,8 @@ Size
 The outline is sized from the synthesis of the current RTL at the slow
 corner. Utilization is read as sign-off reads it: the standard cells, with
 every flop counted as its scan twin, plus the memories, over the core area.
-The partition starts at 62 % in that reading.
+The partition starts at 68 % in that reading, denser than the die's 62 %,
+so that the die meets its outline at RTL freeze (see below).
 
 .. list-table:: Synthesis behind the outline
    :header-rows: 1
@@ -52,18 +53,18 @@ as the top-level floorplan document derives.
    * - Item
      - Value
    * - die
-     - 1815.36 x 1292.76 um
+     - 1815.36 x 1186.92 um
    * - core
-     - (10.08, 11.34) to (1805.28, 1281.42), 1795.20 x 1270.08 um
+     - (10.08, 11.34) to (1805.28, 1175.58), 1795.20 x 1164.24 um
    * - starting utilization
-     - 62.0 % (netlist), 62.5 % on the placed DEF with the spares
+     - 68.3 % (netlist), 70.6 % on the placed DEF with buffers and spares
    * - top's die from this abstract
-     - 3727.68 x 2872.80 um, 1.30 : 1
+     - 3720.96 x 2763.18 um, 1.35 : 1
 
 The earlier outline of 1670 x 1190 um counted the cells over the core area
 that the memories leave free, which reads 73.4 % in the sign-off sense.
 The floorplan check (``scripts/check_floorplan.py``) holds the reading
-above to 62 % +- 3.
+above to 68 % +- 3.
 
 Die outline at RTL freeze
 ------------------------
@@ -84,10 +85,16 @@ margins round the core this gives the following outlines.
    * - 1.30 : 1
      - 3,653 x 2,817 um
 
-The present die of 3731.04 x 2974.86 um places the same area at 58.16 %
-(``make check-die``). Two partitions side by side with the channel already
-take 3,731 um, so the smaller outline needs narrower partitions and a
-narrower spine, not only a tighter placement.
+The limits hold the die to at most 10,300,000 um2 with an aspect of 1.25 to
+1.35 : 1. Two partitions side by side with the channel take about 3,720 um
+of width, so the die may be at most about 2,768 um tall. The spine needs its
+321.30 um for the wires that cross it (see the top-level floorplan
+document), and the halos and margins take 68.04 um, so each partition may
+be at most 1,189 um tall. The partition is therefore 1186.92 um tall (314
+rows), at 68 % starting utilization, and the margin at the west and east
+die edges is 5.04 um. The die is 3720.96 x 2763.18 um (10,281,682 um2,
+1.35 : 1), and it places the frozen design at 62.3 % (``make check-die``).
+The candidates that were weighed are in the outline run record.
 
 Floorplan
 ---------
@@ -103,7 +110,7 @@ From north to south the partition holds these rows.
    north, with the repeater channel between them.
 4. Back to back with them, the I-sum memories of lane 0 (west) and lane 1
    (east), their pins facing south, with the channel between them.
-5. The CORDIC band, 490 um tall: both lanes' phase and flux CORDICs, the
+5. The CORDIC band, 425 um tall: both lanes' phase and flux CORDICs, the
    ramp reference, the products and the accumulators.
 6. The Q-sum memories of both lanes on the south edge, their pins facing
    north.
@@ -111,8 +118,8 @@ From north to south the partition holds these rows.
 The CORDIC band is sized so that both bands start at the same utilization,
 from the unit areas of a hierarchical synthesis (about 480,000 um2 in the
 CORDIC band against 306,000 um2 in the north band, whose area loses the
-template memory). Of the 855 um of core height that the memory rows leave,
-the band takes 490 um. Each lane's I-sum and Q-sum memories share a column
+template memory). Of the 749 um of core height that the memory rows leave,
+the band takes 425 um, which the floorplan script computes from the core. Each lane's I-sum and Q-sum memories share a column
 and face that lane's accumulators across the band.
 
 .. list-table:: Memories (lower-left corners in um)
@@ -125,23 +132,23 @@ and face that lane's accumulators across the band.
    * - ``u_trigger_fit.u_template.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - R0
-     - (1020.48, 1162.64)
+     - (1020.48, 1056.80)
    * - ``u_trigger_fit.u_history.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - MX
-     - (10.08, 779.28)
+     - (10.08, 714.28)
    * - ``u_flux_unwrap.u_state.u_macro``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - MX
-     - (894.72, 779.28)
+     - (894.72, 714.28)
    * - ``u_ramp_accumulator_0.u_sums_i.u_macro``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - R0
-     - (91.68, 638.31)
+     - (91.68, 573.31)
    * - ``lane_1.u_ramp_accumulator.u_sums_i.u_macro``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - R0
-     - (894.72, 638.31)
+     - (894.72, 573.31)
    * - ``u_ramp_accumulator_0.u_sums_q.u_macro``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - MX
@@ -358,31 +365,33 @@ in the partition's own frame, from the south edge of its outline.
    * - Item
      - Value
    * - bands
-     - 17, centred at y = -0.26 + 80.83 k um for k = 0 to 16
+     - 15, centred at y = -0.28 + 84.82 k um for k = 0 to 14
    * - width of a band
      - 35.00 um
    * - also free
-     - the gaps between bands 0 and 1 (y below 98.07 um) and between bands
-       15 and 16 (y above 1194.69 um)
+     - the gaps between bands 0 and 1 (y below 102.04 um) and between bands
+       13 and 14 (y above 1084.88 um)
    * - strap the top may place in a band
      - centred, at most 28 um wide
-   * - fill in the 14 other gaps
-     - four rows of 10 x 9 um tiles, 3 um apart
+   * - fill in the 12 other gaps
+     - rows of 10 x 9 um tiles, 3 um apart
 
-The bands are symmetric about the midline (band 16 is centred 0.26 um beyond
+The bands are symmetric about the midline (band 14 is centred 0.28 um beyond
 the north edge, as band 0 is beyond the south edge), so a copy placed MX shows
 the same bands as one placed R0. The outermost bands are placed for a strap
 of 28 um that crosses the ends of the TopMetal1 supply pins by 3 um. The pins
 stop 10.71 um short of both edges, so that strap is centred
-10.71 + 3 - 14 = -0.26 um from the edge, and at the pin edge it reaches
-14.26 um into the spine. Sixteen pitches then span 1292.76 + 2 x 0.26 um,
-which gives 80.83 um. A band holds the strap and 3.5 um on either side, where
+about 10.71 + 3 - 14 = -0.26 um from the edge, and at the pin edge it
+reaches about 14.26 um into the spine. Fourteen pitches then span
+1186.92 + 2 x 0.26 um, which gives 84.82 um once rounded to 0.01 um, so that
+the top's straps stay on the manufacturing grid, and band 0 moves to
+-0.28 um. A band holds the strap and 3.5 um on either side, where
 the kit asks for 3 um from fill to TopMetal2 (TM2Fil.c). Each gap of
-45.83 um between two bands takes four rows of tiles 9 um tall with 3 um
+49.82 um between two bands takes rows of tiles 9 um tall with 3 um
 between them. The gaps next to the outermost bands stay free because the
 top's supply taps cross them to reach the second strap.
 
-With this fill the block's TopMetal2 density is 29.85 % by the kit's
+With this fill the block's TopMetal2 density is 27.87 % by the kit's
 density rules, which ask for 25 % to 70 %. If you change the outline or the
 reach of the supply pins, this rule changes with it. The band positions
 stand in the partition's fill script and in the top's grid script, and both

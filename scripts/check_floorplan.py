@@ -187,10 +187,10 @@ def check_partition(layout, settings, masters):
     utilization = 100.0 * (cells + macros) / core_area
     print(f"  core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells of the netlist {cells:.0f} um2, "
           f"macros {macros:.0f} um2")
-    check(59.0 <= utilization <= 65.0, f"partition: starting utilization {utilization:.1f}% (62% +- 3)")
+    check(65.0 <= utilization <= 71.0, f"partition: starting utilization {utilization:.1f}% (68% +- 3)")
     if "CORE_UTILIZATION" in settings:
         value = float(settings["CORE_UTILIZATION"])
-        check(59.0 <= value <= 65.0, f"partition: CORE_UTILIZATION {value:g}% (62% +- 3)")
+        check(65.0 <= value <= 71.0, f"partition: CORE_UTILIZATION {value:g}% (68% +- 3)")
 
     print("partition: pins on the north edge")
     die = layout["die"]

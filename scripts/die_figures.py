@@ -12,6 +12,9 @@ CHANNEL_LIMIT = 40.0
 DECAP_SHARE = 4.0
 SPARE_SHARE = 1.0
 SPARE_REACH = 150.0
+DIE_AREA_LIMIT = 10_300_000.0
+ASPECT_RANGE = (1.25, 1.35)
+TAPS_PER_RAIL = 5
 
 failures = []
 
@@ -46,7 +49,7 @@ def read_lef(paths):
 
 def read_def(path):
     """Units, die, rows and components of a DEF file."""
-    design = {"units": None, "die": None, "rows": [], "components": []}
+    design = {"units": None, "die": None, "rows": [], "components": [], "taps": {}}
     declared = None
     section = None
     statement = []
@@ -63,6 +66,19 @@ def read_def(path):
                 if statement[-1] == ";":
                     design["components"].append(read_component(statement))
                     statement = []
+            elif section == "PINS":
+                if words[:2] == ["END", "PINS"]:
+                    section = None
+                elif words[0] == "-" and "NET" in words:
+                    net = words[words.index("NET") + 1]
+                    supply = "POWER" in words or "GROUND" in words
+                elif words[:2] == ["+", "LAYER"]:
+                    layer = words[2]
+                elif words[:2] == ["+", "FIXED"] and supply and layer == "TopMetal2":
+                    design["taps"].setdefault(net, []).append((float(words[3]), float(words[4])))
+            elif words[0] == "PINS":
+                section = "PINS"
+                net, supply, layer = None, False, None
             elif words[0] == "UNITS":
                 design["units"] = float(words[3])
             elif words[0] == "DIEAREA":
@@ -202,6 +218,23 @@ def top_figures(label, path, masters, partition_cells, partition_blocks):
     print(f"  top cells {cells:,.0f} um2, top memories {memories:,.0f} um2, {len(partitions)} partitions "
           f"of {partition_cells:,.0f} um2 of cells and {partition_blocks:,.0f} um2 of memories")
     print(f"  utilization of the die {100.0 * used / core_area:.2f} %")
+
+    # Hold the outline to its area and aspect
+    units = design["units"]
+    die_x0, die_y0, die_x1, die_y1 = (value / units for value in design["die"])
+    width, height = die_x1 - die_x0, die_y1 - die_y0
+    judge(width * height <= DIE_AREA_LIMIT,
+          f"die {width:.2f} x {height:.2f} um, {width * height:,.0f} um2, at most {DIE_AREA_LIMIT:,.0f}")
+    judge(ASPECT_RANGE[0] <= width / height <= ASPECT_RANGE[1],
+          f"die aspect {width / height:.3f} : 1, from {ASPECT_RANGE[0]:.2f} to {ASPECT_RANGE[1]:.2f}")
+
+    # Count the supply taps on the north and south edges
+    for net in ("VDD", "VSS"):
+        taps = design["taps"].get(net, [])
+        on_edges = [(x, y) for x, y in taps if min(y / units - die_y0, die_y1 - y / units) <= 10.0]
+        judge(len(taps) == TAPS_PER_RAIL and len(on_edges) == len(taps),
+              f"{net}: {len(taps)} TopMetal2 taps, {len(on_edges)} of them at the north or south edge, "
+              f"{TAPS_PER_RAIL} expected")
     judge(len(partitions) == 4, f"{len(partitions)} partitions placed, 4 expected")
 
     # Measure the channel between the west and east partition of each row

@@ -1,6 +1,6 @@
 # Layout checks across both levels
 
-.PHONY: check-layout check-flat-timing check-die check-flat-ir \
+.PHONY: check-layout check-flat-timing check-die check-die-outline-bad check-flat-ir \
 	check-flat-timing-bad check-die-bad check-flat-ir-bad check-markers-bad
 
 FLAT_TIMING := build/checks/flat_timing
@@ -86,6 +86,18 @@ check-die-bad: $(DIE_INPUTS)
 	sed 's/ sg13g2_decap_\([48]\) / sg13g2_fill_\1 /' $(CHECK_PARTITION)/final/flux_partition.def \
 	  > $(DIE_FIGURES)/bad/flux_partition.def
 	@$(call die_figures,$(DIE_FIGURES)/bad/flux_partition.def,$(DIE_FIGURES)/bad/figures.txt)
+
+# Feed a top whose die is stretched by a tenth in x, which must fail on its
+# area and aspect
+check-die-outline-bad: $(DIE_INPUTS)
+	@mkdir -p $(DIE_FIGURES)/outline_bad
+	awk '$$1 == "DIEAREA" { $$7 = int($$7 * 1.1) } { print }' $(CHECK_TOP)/final/flux_readout.def \
+	  > $(DIE_FIGURES)/outline_bad/flux_readout.def
+	@if python3 scripts/die_figures.py --top $(DIE_FIGURES)/outline_bad/flux_readout.def \
+	  --partition $(CHECK_PARTITION)/final/flux_partition.def --lef $(CHECK_LEFS) > $(DIE_FIGURES)/outline_bad/figures.txt; \
+	  then echo "the die check passed a stretched die"; exit 1; fi
+	@grep "FAIL  die" $(DIE_FIGURES)/outline_bad/figures.txt
+	@test $$(grep -c "FAIL  die" $(DIE_FIGURES)/outline_bad/figures.txt) -eq 2
 
 # Run the sign-off drop analysis of the top
 # A run whose drop misses the top's own limit still serves, so only a run

@@ -31,8 +31,8 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_s
                          sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 
 # Floorplan
-export DIE_AREA = 0 0 1815.36 1292.76
-export CORE_AREA = 10.08 11.34 1805.28 1281.42
+export DIE_AREA = 0 0 1815.36 1186.92
+export CORE_AREA = 10.08 11.34 1805.28 1175.58
 export MAKE_TRACKS = flow/flux_partition/tracks.tcl
 export FASTROUTE_TCL = flow/flux_partition/fastroute.tcl
 export POST_FLOORPLAN_TCL = flow/flux_partition/scan_swap.tcl

@@ -76,16 +76,16 @@ fill(outline - cells - keep_out, 1, 3.4, 3.4, 1.6, "FILL_ACTIV")
 # to BAND_COUNT - 1, symmetric about the midline, so that a copy placed MX
 # shows the same bands as one placed R0. The top puts one strap in every band
 # and its supply taps cross the gaps next to the outermost bands, so those
-# gaps stay free as well.
-BAND_FIRST = -0.26
-BAND_PITCH = 80.83
-BAND_COUNT = 17
+# gaps stay free as well. The pitch follows from the outline's height, on a
+# grid of 0.01 um, so that the top's straps keep to the manufacturing grid.
+BAND_COUNT = 15
 BAND_WIDTH = 35.0
 outline_box = top.bbox()
 height = outline_box.height() * layout.dbu
-band_last = BAND_FIRST + (BAND_COUNT - 1) * BAND_PITCH
-if abs(band_last - (height - BAND_FIRST)) > 0.001:
-    sys.exit(f"fill: bands from {BAND_FIRST} to {band_last:.3f} um are not symmetric in a height of {height:.3f} um")
+BAND_PITCH = round((height + 0.52) / (BAND_COUNT - 1), 2)
+BAND_FIRST = round((height - (BAND_COUNT - 1) * BAND_PITCH) / 2, 3)
+if not 75.0 <= BAND_PITCH <= 90.0:
+    sys.exit(f"fill: a band pitch of {BAND_PITCH:.3f} um in a height of {height:.3f} um is outside 75 to 90 um")
 centres = [BAND_FIRST + k * BAND_PITCH for k in range(BAND_COUNT)]
 half = BAND_WIDTH / 2
 spans = [(centre - half, centre + half) for centre in centres]

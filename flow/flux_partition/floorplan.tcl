@@ -63,7 +63,12 @@ set west_x [expr {$channel_x0 - [sites_up $dual_w]}]
 # Stack the rows from the south edge
 # SRAM pins lie on the bottom edge in R0, so MX turns them north. The band
 # between the two sum rows holds both lanes' CORDICs, products and sums.
-set cordic_band 490.0
+# The band's share follows from the unit areas, 480,000 um2 of the CORDIC band
+# against 306,000 um2 of the north band, which also holds the template.
+set free_h [expr {$core_y1 - $core_y0 - 3 * $dual_h - 4.0}]
+set core_w [expr {$core_x1 - $core_x0}]
+set template_area [expr {$single_w * $single_h}]
+set cordic_band [expr {floor(480.0 * ($free_h * $core_w - $template_area) / (786.0 * $core_w))}]
 set back_to_back 4.0
 set q_y $core_y0
 set i_y [expr {$q_y + $dual_h + $cordic_band}]

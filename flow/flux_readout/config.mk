@@ -44,7 +44,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # grid.
 site_w := 0.48
 row_h := 3.78
-margin_x := 10.08
+margin_x := 5.28
 margin_y := 11.34
 channel_w := 39.84
 spine_h := 321.30
@@ -68,6 +68,9 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_s
                          sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
                          sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 \
                          sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+
+# Wire values of every step
+export LAYER_PARASITICS_FILE = $(here)/layer_rc.tcl
 
 # Floorplan
 export POST_FLOORPLAN_TCL = $(here)/scan_swap.tcl

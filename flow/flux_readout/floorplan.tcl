@@ -95,15 +95,16 @@ if {$spine_h < 200.0 || $spine_h > 360.0} {
 
 # Place the event FIFO at the top of the spine and the capture memory in
 # its middle
-# The FIFO stands R0 and the capture memory MX, so both turn their pins up,
-# to logic of their own. A gap of five rows between the FIFO and the north
+# The FIFO stands R0, its pins facing south into the spine, and the capture
+# memory MX, its pins facing north, so each faces logic of its own. A gap of five rows between the FIFO and the north
 # row keeps the partitions' edge open for wires. The capture memory stands
 # where most of the spine's wires pass from west to east, so it leaves
 # them a passage on either side, along both rows of partitions.
 set sram_gap [expr {5 * $row_h}]
 set fifo_x [snap [expr {$east_x + $partition_w - $sram_w}] $core_x0 $site_w down]
 set fifo_y [snap [expr {$spine_y1 - $sram_gap - $sram_h}] $core_y0 $row_h down]
-set capture_x [snap [expr {$channel_x0 - 8 * $halo_x - $sram_w}] $core_x0 $site_w down]
+set capture_gap 161.28
+set capture_x [snap [expr {$channel_x0 - $capture_gap - $sram_w}] $core_x0 $site_w down]
 set capture_y [snap [expr {($spine_y0 + $spine_y1 - $sram_h) / 2.0}] $core_y0 $row_h down]
 set memories [list [list [lindex $event_fifo 0] $fifo_x $fifo_y R0] [list [lindex $capture 0] $capture_x $capture_y MX]]
 foreach memory $memories {

@@ -56,15 +56,16 @@ foreach mterm [$master getMTerms] {
 set pin_gap [expr {$partition_h - $pin_top / double($dbu)}]
 
 # Take the bands of the partition's hand-off rule
-# The partition keeps its TopMetal2 fill out of 17 bands, 35 um wide, whose
-# centres lie 80.83 um apart, the first 0.26 um below its south edge. The
-# bands are symmetric about its midline, so the R0 and MX rows see the same
-# ones. Each band takes one strap with 3.5 um to the fill on either side. The outermost
-# strap at the pin edge reaches into the spine and feeds the spine's
-# TopMetal1 straps, and the one at the far edge takes the supply taps.
-set band_first -0.26
-set band_pitch 80.83
-set band_count 17
+# The partition keeps its TopMetal2 fill out of 15 bands, 35 um wide, whose
+# centres are spread evenly from about 0.26 um below its south edge to as
+# far above its north edge, at a pitch on a grid of 0.01 um. The bands are symmetric about its midline, so the R0
+# and MX rows see the same ones. Each band takes one strap with 3.5 um to the
+# fill on either side. The outermost strap at the pin edge reaches into the
+# spine and feeds the spine's TopMetal1 straps, and the one at the far edge
+# takes the supply taps.
+set band_count 15
+set band_pitch [expr {round(($partition_h + 0.52) / ($band_count - 1) * 100.0) / 100.0}]
+set band_first [expr {($partition_h - ($band_count - 1) * $band_pitch) / 2.0}]
 set band_width 35.0
 set strap_w [expr {$band_width - 2 * 3.5}]
 set on_pins [expr {$band_first + $strap_w / 2.0 - $pin_gap}]

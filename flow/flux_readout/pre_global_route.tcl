@@ -15,9 +15,10 @@ set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.05
 
 # Guard the nets that cross a partition's edge against antennas
-# The partition's abstract states no antenna areas, so a long top wire into
-# one of its inputs, or from one of its outputs to a gate here, can break the
-# rule inside the GDS while the checker sees nothing. A diode goes beside
+# The checker sees a partition only through the antenna areas of its
+# abstract, so a long top wire into one of its inputs, or from one of its
+# outputs to a gate here, can break the rule inside the merged GDS while the
+# checker sees nothing. A diode goes beside
 # each partition input and beside each gate that a partition drives.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
