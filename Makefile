@@ -42,7 +42,7 @@ $(eval $(call digest,$(PARTITION)/floorplan/inputs.sha,$(PARTITION_CONFIG) $(PAR
 $(eval $(call digest,$(PARTITION)/place/inputs.sha,$(PARTITION_FLOW)/place.mk \
 	$(addprefix $(PARTITION_FLOW)/,fastroute.tcl scan_stitch.tcl spares.tcl),$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/def_inputs.sha,$(PARTITION_FLOW)/write_def.tcl $(PARTITION_FLOW)/picture.tcl,$(VERSIONS)))
-$(eval $(call digest,$(PARTITION)/timing_inputs.sha,$(PARTITION_SDC) $(PARTITION_FLOW)/timing.tcl $(PARTITION_FLOW)/corner.tcl,$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/timing_inputs.sha,$(PARTITION_SDC) $(PARTITION_FLOW)/timing.tcl $(PARTITION_FLOW)/corner.tcl $(PARTITION_FLOW)/kit_vias.tcl,$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/cells_inputs.sha,$(PARTITION_FLOW)/cells.tcl,$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/checks_inputs.sha,$(PARTITION_FLOW)/check_route.tcl,$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/place/congestion_inputs.sha,$(PARTITION_SDC) \
@@ -56,7 +56,7 @@ $(eval $(call digest,$(PARTITION)/final/inputs.sha,$(PARTITION_FLOW)/finish.mk $
 $(eval $(call digest,$(PARTITION)/final/fill_inputs.sha,$(PARTITION_FLOW)/fill_gds.py,$(VERSIONS) $(shell klayout -v)))
 $(eval $(call digest,$(PARTITION)/final/picture_inputs.sha,$(PARTITION_FLOW)/picture_gds.py,$(shell klayout -v)))
 $(eval $(call digest,$(PARTITION)/final/density_inputs.sha,$(PARTITION_FLOW)/density.sh,$(shell klayout -v)))
-$(eval $(call digest,$(PARTITION)/views/inputs.sha,$(PARTITION_SDC) $(PARTITION_FLOW)/views.tcl $(PARTITION_FLOW)/corner.tcl,$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/views/inputs.sha,$(PARTITION_SDC) $(PARTITION_FLOW)/views.tcl $(PARTITION_FLOW)/corner.tcl $(PARTITION_FLOW)/kit_vias.tcl,$(VERSIONS)))
 
 synth-partition: $(PARTITION)/synth/flux_partition.odb
 floorplan-partition: $(PARTITION)/floorplan/flux_partition.def

@@ -6,13 +6,28 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set routed [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extracted"}]
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/flux_partition/kit_vias.tcl
 
 # Extract the routed wires, or estimate them from the placement
 if {$routed} {
   set spef [file rootname $::env(REPORT)].spef
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+
+  # Read the capacitance as sign-off does at this corner
+  # The file keeps the extracted capacitance, which flat timing scales itself.
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "timing: the extracted wires have no capacitance unit of 1 PF"
+  }
+  set channel [open $spef.scaled w]
+  puts -nonewline $channel $text
+  close $channel
+  read_spef $spef.scaled
+  file delete $spef.scaled
   set wires "extracted parasitics, propagated clocks"
 } else {
   estimate_parasitics -placement

@@ -14,7 +14,7 @@ read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc constraints/flux_readout_func.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/flux_readout/layer_rc.tcl
 switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }

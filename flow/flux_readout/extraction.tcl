@@ -7,6 +7,7 @@
 # for all of them.
 proc read_extraction {base scenes} {
   define_process_corner -ext_model_index 0 X
+  source flow/flux_partition/kit_vias.tcl
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   write_spef $base.spef
   set channel [open $base.spef]

@@ -32,7 +32,7 @@ TOP_KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 $(eval $(call digest,$(TOP)/synth/inputs.sha,design.json $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) \
 	$(TOP_PARTITION_LIBS) tools/synthesis.tcl tools/flow.mk,$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/floorplan/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_SDC) $(TOP_PARTITION_LEF) \
-	$(TOP_PARTITION_LIBS) $(addprefix $(TOP_FLOW)/,tracks.tcl scan_swap.tcl floorplan.tcl io.tcl pdn.tcl pdn_finish.tcl),$(TOP_VERSIONS)))
+	$(TOP_PARTITION_LIBS) $(addprefix $(TOP_FLOW)/,tracks.tcl scan_swap.tcl floorplan.tcl io.tcl pdn.tcl pdn_finish.tcl layer_rc.tcl) $(PARTITION_FLOW)/kit_vias.tcl,$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/place/inputs.sha,$(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,scan_stitch.tcl place_repair.tcl),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/def_inputs.sha,$(TOP_FLOW)/write_def.tcl,$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/place/timing_inputs.sha,$(TOP_SDC) $(TOP_PARTITION_LIBS) $(TOP_FLOW)/timing.tcl,$(TOP_VERSIONS)))
@@ -42,11 +42,11 @@ $(eval $(call digest,$(TOP)/cts/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_SDC
 $(eval $(call digest,$(TOP)/grt/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
 	$(addprefix $(TOP_FLOW)/,pre_global_route.tcl post_global_route.tcl modes.tcl wire_rc.tcl layout.sdc layout_scan_shift.sdc),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/route/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
-	$(addprefix $(TOP_FLOW)/,post_detail_route.tcl extraction.tcl modes.tcl layout.sdc layout_scan_shift.sdc),$(TOP_VERSIONS)))
+	$(addprefix $(TOP_FLOW)/,post_detail_route.tcl extraction.tcl modes.tcl layout.sdc layout_scan_shift.sdc) $(PARTITION_FLOW)/kit_vias.tcl,$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/final/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_PARTITION_LEF) $(TOP_PARTITION_GDS) \
 	$(addprefix $(TOP_FLOW)/,fill.py image.tcl),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/timing_inputs.sha,$(TOP_SDC) $(TOP_PARTITION_LIBS) \
-	$(addprefix $(TOP_FLOW)/,stage_timing.tcl clock_report.tcl clock_common.tcl extraction.tcl),$(TOP_VERSIONS)))
+	$(addprefix $(TOP_FLOW)/,stage_timing.tcl clock_report.tcl clock_common.tcl extraction.tcl layer_rc.tcl) $(PARTITION_FLOW)/kit_vias.tcl,$(TOP_VERSIONS)))
 
 synth-top: $(TOP)/synth/flux_readout.v
 floorplan-top: $(TOP)/floorplan/flux_readout.def

@@ -12,7 +12,7 @@ set mode $::env(MODE)
 set ::clock_tree_built 1
 read_sdc constraints/flux_readout_$mode.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/flux_readout/layer_rc.tcl
 
 # Estimate or extract the wires as far as the stage has them
 switch $::env(PARASITICS) {

@@ -9,7 +9,7 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.l
 read_liberty $::env(VIEWS)/flux_partition_$corner.lib
 read_db $::env(DATABASE)
 read_sdc constraints/flux_readout_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/flux_readout/layer_rc.tcl
 estimate_parasitics -placement
 
 # Write the summary first, then the worst paths
