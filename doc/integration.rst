@@ -57,6 +57,110 @@ Port budgets
 
 Every input and output is registered at its pin.
 
+Timing views and corners
+------------------------
+
+``make handoff`` writes one Liberty view, one SPEF file and one set of
+constraints for each mode at each of three corners. Each corner is
+written in a router session of its own, so that no view takes another
+corner's delays. The partition's views in ``flux_partition/`` are written
+the same way from the partition's final layout, and the top's view is
+written with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Kit libraries
+     - Capacitance
+     - ``core_clk`` at the reference register, early and late
+     - ``pclk`` at the reference register, early and late
+   * - ``slow``
+     - ``slow_1p08V_125C``
+     - 1.12 times extracted
+     - 3.624 ns, 4.173 ns
+     - 2.398 ns, 2.875 ns
+   * - ``typ``
+     - ``typ_1p20V_25C``
+     - as extracted
+     - 2.313 ns, 2.672 ns
+     - 1.531 ns, 1.855 ns
+   * - ``fast``
+     - ``fast_1p32V_m40C``, memories ``fast_1p32V_m55C``
+     - 0.88 times extracted
+     - 1.604 ns, 1.869 ns
+     - 1.049 ns, 1.284 ns
+
+The wires of both levels are extracted once from the final layouts with
+the kit's rules and the kit's resistance of each via cut (22 ohm for
+``Cont``, 20 ohm for ``Via1`` to ``Via4``, 4 ohm for ``TopVia1`` and
+2.2 ohm for ``TopVia2``). The capacitance of a corner is given by the
+SPEF file's capacitance unit, for example ``*C_UNIT 1.12 PF`` at the slow
+corner, and the resistance is the same at every corner. This is how the
+sign-off timing reads each corner. Note that the layout databases carry a
+tenth of the kit's via resistance, so wires extracted from them directly
+are too fast.
+
+The Liberty views are written from the functional constraints against the
+built clock tree, with no driving cell on any port and with the clock
+source latency at 0. You add your own drivers, source latency and
+budgets. The views are checked against flat timing of the final
+netlists at every port and corner by ``make check-model``, which fails
+when a view is optimistic by more than the clock uncertainty (0.2 ns for
+setup, 0.05 ns for hold).
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/flux_readout_MODE_CORNER.sdc`` time the routed macro alone,
+with its netlist, that corner's SPEF and Liberty views and nothing else.
+They hold plain SDC commands only. The port budgets count from the mean
+clock arrival at the registers. In these files that arrival is read at the
+register nearest the mean, as in the table above, and added to each input
+delay (the late arrival for ``-max``, the early one for ``-min``). It is
+taken from each output delay (the early arrival for ``-max``, the late one
+for ``-min``). Inputs are therefore timed exactly as the router reads the
+project's own constraints, and outputs up to 0.55 ns tighter at the slow corner, because
+your capture register does not share the macro's clock tree. Where a
+crossing bound ignores clock latency and reaches a port, that port gets a
+bound of its own that is shifted by the same arrival. The arrivals in the
+table above are those of ``func`` and ``mbist``. In ``scan_shift``, where
+``pclk`` is not a clock, the reference register is found the same way, and
+each file's header names its register and arrivals. You can read the
+files in OpenSTA, for example::
+
+    read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty flux_partition/flux_partition_slow.lib
+    read_verilog flux_readout.v
+    link_design flux_readout
+    read_spef flux_readout_slow.spef
+    read_sdc constraints/flux_readout_func_slow.sdc
+
+``make check-handoff-sdc`` reads every file this way and fails on any
+message or any command that is not plain SDC. It also reads each file and
+the project's own constraints on the final layout and compares every
+port's slack. ``make check-handoff-sdc-bad`` and ``make check-model-bad``
+feed the two checks a bad input (the project's own constraints, and the
+fast view at the slow corner), and must fail.
+
+Using the views
+~~~~~~~~~~~~~~~
+
+The pin capacitance of an input in the views holds all of its wire, up to
+0.40 pF on ``scan_in``, whose wires run to a partition. Your timer computes
+its driver's delay on that capacitance as one load, where the macro's own
+timing sees the wire's resistance. With an ``sg13g2_buf_4`` on every input,
+the views read input hold up to 0.105 ns more optimistic than flat timing
+at the slow corner and up to 0.048 ns at the fast corner, so keep that
+margin on input hold.
+
+``core_rst_n``, ``presetn`` and ``mbist_run`` are bounded by a maximum
+delay that ignores clock latency. The views hold them as setup arcs to
+``core_clk`` or ``pclk``, which include the macro's clock tree, so such a
+bound cannot be read through the views. Time these pins against the arcs
+of the views instead.
+
 Supply
 ------
 

@@ -6,18 +6,18 @@ HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typ fast
 
 # Collect the views that an integrator of the top needs
-# The top's abstract, timing views and extracted wires are written one
-# corner a session, and the partition's views travel with them, since the
-# top's netlist instantiates the partition.
+# The timing views, wires and stand-alone constraints of both levels come
+# from handoff-timing, since the top's netlist instantiates the partition.
 handoff: gds-top
 	@echo "handoff: views of the top"
 	@mkdir -p $(HANDOFF)/flux_partition $(HANDOFF)/constraints
-	$(foreach corner,$(HANDOFF_CORNERS),$(call route_script,flow/flux_readout/handoff_views.tcl,$(HANDOFF)/views_$(corner).log,\
-	  DATABASE=$(TOP)/route/flux_readout.odb VIEWS=$(TOP_VIEWS) OUT=$(HANDOFF) CORNER=$(corner)) &&) true
+	@rm -f $(addprefix $(HANDOFF)/constraints/,$(notdir $(TOP_SDC)))
+	$(call route_script,flow/flux_readout/handoff_views.tcl,$(HANDOFF)/views.log,\
+	  DATABASE=$(TOP)/route/flux_readout.odb OUT=$(HANDOFF))
+	@$(MAKE) --no-print-directory handoff-timing
 	cp $(TOP)/final/flux_readout.gds $(HANDOFF)/
-	cp constraints/flux_readout_*.sdc $(HANDOFF)/constraints/
 	cp $(PARTITION)/final/flux_partition.gds $(PARTITION)/final/flux_partition.def $(HANDOFF)/flux_partition/
-	cp $(TOP_VIEWS)/flux_partition.lef $(TOP_VIEWS)/flux_partition_*.lib $(TOP_VIEWS)/flux_partition_*.spef $(HANDOFF)/flux_partition/
+	cp $(TOP_VIEWS)/flux_partition.lef $(HANDOFF)/flux_partition/
 	$(call route_script,tools/write_netlist.tcl,$(HANDOFF)/partition_netlist.log,\
 	  DATABASE=$(PARTITION)/final/flux_partition.odb NETLIST=$(HANDOFF)/flux_partition/flux_partition.v)
 	@cd $(HANDOFF) && find . -type f ! -name '*.log' ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
@@ -26,3 +26,5 @@ handoff: gds-top
 # Rebuild both levels to GDS and run the sign-off command and the own checks
 signoff:
 	bash scripts/run_signoff.sh
+
+include scripts/handoff_timing.mk
