@@ -134,3 +134,55 @@ run that covers it.
      - A close clears the history and restarts the four-sample hold-off,
        and the closing sample does not count.
      - ``workload``, ``review``
+
+Floorplan at the outline of RTL freeze
+--------------------------------------
+
+The top floorplan that fits the die to 10,300,000 um2 (denser partitions,
+spine kept) was read against the requirements after its first routed
+build, by working the area, the tracks across the spine, the clock path
+from the southwest corner and the supply through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The drop, flat timing and DRC figures in the documents came from the
+       larger die, whose grid had 17 TopMetal2 straps a row against 15 now.
+     - medium
+     - The drop, flat timing and the sign-off run are taken again on the
+       new die; the README gives their commit.
+     - top sign-off run, ``make check-flat-ir``, ``make check-flat-timing``
+   * - 17
+     - The top's registers behind clock gates arrive 0.24 ns after the
+       partitions' mean, and the far west register branch sets the latest
+       arrival, so the flat skew reads over its limit.
+     - medium
+     - Open: the steps that build the top's tree now see the kit's via
+       resistance; the skew still reads 0.778 ns against 0.7 ns.
+     - ``make check-flat-timing``
+   * - 18
+     - The buffer planned midway between the west partitions' clock pins
+       falls inside the capture memory and is legalized 16 um west, so the
+       west pins arrive 17 ps after the east ones.
+     - low
+     - None needed: the difference is within the partitions' own spread.
+     - ``build/flux_readout/route/clock.txt``
+   * - 19
+     - A die margin of 5.04 um in x is half a site, so the core snapped
+       inward and the channel came out 39.36 um against the 39.84 um set.
+     - low
+     - The margin is 5.28 um; the channel is 39.84 um.
+     - ``make check-die``
+   * - 20
+     - The documents gave the memories' pin edges, the partition's antenna
+       figures and several strap positions wrongly.
+     - low
+     - The floorplan and physical design documents are corrected.
+     - ``make check-floorplan-top``

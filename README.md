@@ -12,10 +12,13 @@ APB registers and MBIST.
 
 ![Routed top level](runs/flux_readout_routed.png)
 
-Both levels are built by `make` to a routed, filled GDS, and the whole
-sign-off command ends **SIGNOFF PASS** on each, both from commit
-`dd990cf`. The open items are listed below;
-the only row of `signoff/pending` is the router's own timing of one mode.
+Both levels are built by `make` to a routed, filled GDS on the die of
+3721.44 x 2763.18 um (10,283,009 um2, 1.35 : 1), which meets the outline
+fixed at RTL freeze. The layout and the figures below come from commit
+`1b431f1`. On that layout the partition's whole sign-off run fails one
+capacitance item, which `signoff/pending` lists, and the flat skew misses
+its limit; both are open (see Status). The last layout on which both levels
+ended **SIGNOFF PASS** was the larger die of commit `dd990cf`.
 
 **RTL freeze** is declared at commit `2251cc9`. A later RTL change needs a
 reason from a report, a review or a failing test. The one since then,
@@ -25,93 +28,100 @@ synthesis does not see it.
 
 ## Targets
 
-Figures come from commit `dd990cf` and the layouts that it builds, whose
-flow inputs are those of the partition's sign-off run 4 (`9430662`) and
-the top's first passing run (`ccbaaf9`), unless the run column names
-another. `runs/table.rst` lists every run, and
-`runs/signoff.csv` holds the figures of the recorded sign-off runs.
+Figures come from the layout of commit `1b431f1` (the partition's whole
+sign-off run, the top's sign-off run without power, drop and levels, and
+the own checks), unless the run column names another. `runs/table.rst`
+lists every run, and `runs/signoff.csv` holds the figures of the recorded
+sign-off runs.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.420 ns, top +0.305 ns (sign-off, every mode); flat +0.093 ns | partition and top sign-off runs, `make check-flat-timing` |
-| hold, fast corner, 50 ps uncertainty | met | partition +0.057 ns, top +0.072 ns (sign-off); flat +0.045 ns | as above |
+| die outline | at most 10,300,000 um2, 1.25 to 1.35 : 1 | 3721.44 x 2763.18 um, 10,283,009 um2, 1.347 : 1 | `make check-die` |
+| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | sign-off slack passes at both levels in every mode; router +0.218 ns partition, +0.177 ns top; flat +0.070 ns | sign-off runs, `make check-flat-timing` |
+| hold, fast corner, 50 ps uncertainty | met | sign-off slack passes at both levels; flat +0.042 ns | as above |
 | throughput | 2 samples a cycle a partition | 2.0 | bench `workload` |
 | last sample to flux word | 33 cycles or fewer | 30 | bench `workload` |
-| insertion delay, pin to any flop or memory | 5.1 ns at most | 4.231 ns | `make check-flat-timing`, slow corner |
-| skew over both levels | 0.7 ns at most | 0.588 ns (late arrivals; 0.534 ns on mean arrivals) | `make check-flat-timing`, slow corner |
+| insertion delay, pin to any flop or memory | 5.1 ns at most | 4.585 ns | `make check-flat-timing`, slow corner |
+| skew over both levels | 0.7 ns at most | **0.778 ns, missed** (0.725 ns on mean arrivals) | `make check-flat-timing`, slow corner |
 | plain channel width | 40 um at most | 39.84 um | `make check-die` |
-| starting utilization | 62% | partition 62.6%; whole die 58.16% placed | floorplan check, `make check-die` |
-| cells | 118,000 in all, 25,500 a partition | 45,466 a partition without buffers and ties, 8,126 at the top | partition placement, top synthesis |
-| static IR drop, partition | 0.5% | 0.11% | partition sign-off run |
-| static IR drop, top | 1.1% | 0.90% on VDD, 0.78% on VSS | top sign-off run |
-| static IR drop, flat with the TopMetal1 leg | 1.6% at the workload, 2% at 1.25 times | 1.34% on VDD, 1.16% on VSS (1.68% and 1.45% at 1.25 times) | `make check-flat-ir` |
-| spare gates and scan flops | 1% of instances, within 150 um | 2.17%, 149.85 um | `make check-die` |
+| starting utilization | 62% | die 62% of the frozen design's placed area; partition 68.2% | `make check-die`, floorplan check |
+| cells | 118,000 in all, 25,500 a partition | about 45,500 a partition without buffers and ties, about 8,100 at the top | partition placement, top synthesis |
+| static IR drop | partition 0.5%, top 1.1%, flat 2% at 1.25 times | not taken on this layout; on the `dd990cf` layout with the peak-workload power: 0.116%, 0.935%, 1.74% | `runs/2026-12-24-peak-power.rst` |
+| electrical limits | met | **partition: one net 314.8 fF against 300 fF at the slow corner**; top passes | sign-off runs |
+| antenna, DRC, LVS | clean, no waivers | partition: antenna and LVS pass in sign-off; top: see Status | sign-off runs |
 | decap | 4% of cell area a partition | 4.42% | `make check-die` |
-| antenna, density, DRC, LVS | clean, no waivers | both levels clean in sign-off; on the merged top, the kit's main rules flag only 10,240 off-grid corners and its extra rules only 2 Via1 end caps, all inside the kit memory GDS (TopMetal2 59.70%); the stricter antenna reading flags none | sign-off runs, `make drc-top`, `make drc-extra-top`, `make antenna-strict-top` (`runs/2026-12-24-kit-decks.rst`) |
-| partition power at the workload | estimate 75 to 100 mW a partition | 113.7 mW (479.5 mW for the die) | sign-off runs |
-| coverage, lines and branches | 90% | top 99.74% and 99.24%, partition 99.57% and 99.50% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | top 30 and 19, partition 26 and 16; nine survivors open | sign-off mutants, commit `dd990cf` |
-| scan shift through every chain at 25 MHz | no mismatch | 16 top chains of 1,608 to 1,610 flops and 4 partition chains, no mismatch | `make check-scan-shift` |
-| MBIST on the final netlist | passes | all 30 memories, STATUS 0xA, MBIST_FAIL 0 | `make check-mbist-netlist` |
-| no unknown control output after reset | four-state run | passes on the RTL | `tools/four_state.sh rtl` |
+| spare gates and scan flops | 1% of instances, within 150 um | 2.15%, 149.85 um | `make check-die` |
+| coverage, lines and branches | 90% | partition run passes | partition sign-off run |
+| scan shift through every chain at 25 MHz | no mismatch | passes | `make check-scan-shift` |
+| MBIST on the final netlist | passes | STATUS 0xA, MBIST_FAIL 0 at zero delay | `make check-mbist-netlist` |
+| equivalence of the routed netlists | proved | both levels equivalent | `make equiv-partition equiv-top` |
 
 ## Status
 
 Closed:
 - specification, interface document, review table and reference model;
 - RTL of every unit at `LANES` = 2, with all 30 memories, frozen;
-- the self-checking bench (twelve runs, about 15 s), with coverage and both
-  mutant draws passing;
+- the self-checking bench, with coverage and both mutant draws passing;
 - constraints of both levels in the modes `func`, `scan_shift` and `mbist`,
   and every clock-domain and reset crossing listed;
+- the die outline: 3721.44 x 2763.18 um, 10,283,009 um2 at 1.347 : 1, on
+  partitions of 1815.36 x 1186.92 um at 68.2% starting utilization and a
+  spine of 321.30 um (`runs/2026-12-24-outline.rst`, `doc/physical.rst`,
+  `doc/floorplan.rst`); `make check-die` holds the area, the aspect and the
+  five TopMetal2 taps a rail, and fails on a stretched die
+  (`check-die-outline-bad`); the floorplan was read against the
+  requirements (`doc/design_review.rst`, cases 16 to 20);
 - both levels scan-stitched, clock-tree built, routed without router
   markers, filled and streamed to GDS, the top merged with the partitions;
-- the partition's abstract, per-corner timing views and the top's hand-off
-  views (`make handoff`);
-- equivalence of the synthesized and routed netlists of both levels to the
-  RTL;
-- flat timing, insertion delay and skew over both levels, die utilization,
-  channel widths, decap share and spare reach, the flat static drop with
-  the partitions' TopMetal1 leg, the scan shift and MBIST runs of the final
-  flat netlist and the four-state reset run;
-- `make signoff` from commit `fe0074d` on the built layouts: both levels'
-  sign-off runs end SIGNOFF PASS and all nine own checks pass, in 70
-  minutes (11 passed, 0 failed);
-- a whole sign-off run on each level ending SIGNOFF PASS (records in
-  `runs/2026-12-24-signoff.rst`; the supply grid that brought the top's
-  drop under its limit in `runs/2026-12-24-supply-grid.rst`).
+- every extraction of the flow, the partition's views and flat timing now
+  use the kit's via resistance, which the platform's wire settings give at
+  a tenth; the top's steps build and balance the clock tree with it;
+- the router's own timer meets the partition's `mbist` mode (+0.055 ns),
+  since its repair after the tree also runs under that mode's case
+  analysis (`tools/README.rst`);
+- the drop is judged on the power of the span in which every record is
+  open (`runs/2026-12-24-peak-power.rst`);
+- the hand-off timing views: Liberty of each corner in a session of its own
+  without driving cells, SPEF of each corner at sign-off's scale, stand-alone
+  SDC of each mode, and `make check-model`, which compares the view's port
+  arcs with flat timing (`runs/2026-12-24-handoff-timing.rst`,
+  `doc/integration.rst`), all run on the `dd990cf` layout;
+- the MBIST run of the final netlist with the layout's delays at the fast and
+  slow corners, and the four-state run of the final netlist, each with a
+  fault target that fails (`tests/README.rst`);
+- equivalence of the routed netlists of both levels to the RTL, the scan
+  shift and MBIST runs and the routed-result check, on this layout.
 
 Open:
+- the partition's whole sign-off run on this layout fails one item of
+  `electrical`: a net driven by `max_cap10268` reads 314.8 fF against the
+  300 fF limit at the slow corner, in every mode. It is the one row of
+  `signoff/pending`; an ECO on the routed partition is to split it. Until
+  then the top's `levels` check cannot pass, and neither level is signed
+  off on this layout;
+- the flat skew reads 0.778 ns against 0.7 ns: the top's far west register
+  branch (`u_sample_ingress`) arrives at 4.585 ns and the partitions'
+  memories from 3.807 ns. With the flow's own via values it had read
+  0.588 ns on the larger die (`runs/2026-12-24-outline.rst`);
+- not taken on this layout: the top's power, drop and `levels` checks, the
+  flat drop, `make signoff` from a clean checkout, and the kit's decks beyond
+  sign-off (`make drc-top`, `make drc-extra-top`); their last figures are
+  those of the `dd990cf` layout;
+- the hand-off GDS still merges the kit's memory files and the partitions'
+  GDS by adding them, so some memory cells hold their shapes two or three
+  times (12,996 duplicates on the `dd990cf` layout, with the same merged
+  geometry); the hand-off LEF has no check of its own yet;
+- the hand-off views' input hold reads up to 0.105 ns optimistic at the
+  slow corner with a board's `sg13g2_buf_4` driving `scan_in`, because the
+  view keeps the whole wire capacitance on the pin
+  (`runs/2026-12-24-handoff-timing.rst`);
 - nine mutants survive the bench, though both draws pass their limits at
-  both levels: four of the partition's draw over all modules, four of its
-  control draw and one of the top's control draw. None shows at a port in
-  a way that the specification defines (the sign-off record gives each
-  reason). The tenth, in the trigger fit, is caught since `STATUS` bit 3
-  is defined for a clear walk that waits behind a second MBIST run
-  (`runs/2026-12-24-mutants.rst`);
-- the design has about 190,000 cells, against the specification's
-  estimate of 118,000, because `LANES` stays at 2 for the goal of two
-  samples a cycle a partition; each level stays inside its own cell limit
-  (`doc/physical.rst`, cell count and lanes);
-- the router's own timer reads the partition's `mbist` setup 0.126 ns short
-  at the slow corner, where sign-off reads +0.420 ns (the one row of
-  `signoff/pending`, which CI's check of the router's slack reads). The
-  router's model of gate inputs that switch together makes the difference;
-  without it the router reads +0.388 ns, as in `func` (`tools/README.rst`);
-- the kit's decks beyond sign-off flag markers only inside the kit's own
-  memory layout on the merged top: the main rules with density
-  (`make drc-top`, 61 minutes) 10,240 off-grid Metal1 pin corners, and the
-  extra rules (`make drc-extra-top`, 114 minutes on one core) two Via1 end
-  caps (M2.c1) in the two-port memory's row decoder, which the kit's memory
-  GDS alone also shows when rotated. The stricter antenna reading flags
-  nothing (`runs/2026-12-24-kit-decks.rst`).
-- the merged top GDS holds some memory cells' shapes two or three times
-  (12,996 exact duplicates among about 1.12 million shapes in its cells),
-  because the kit's memory GDS files and the partitions' GDS bring cells
-  of the same names and the merge adds their shapes together. The 37 cells
-  that both kit memory files hold differ only in how their shapes are
-  split, with the same merged geometry, labels and instances, so the added
-  copies change no layer; sign-off's DRC and LVS pass.
+  both levels (reasons in `runs/2026-12-24-signoff.rst`);
+- the design has about 190,000 cells, against the specification's estimate
+  of 118,000, because `LANES` stays at 2; each level stays inside its own
+  cell limit (`doc/physical.rst`, cell count and lanes);
+- the kit's decks beyond sign-off flagged markers only inside the kit's own
+  memory layout on the `dd990cf` top (`runs/2026-12-24-kit-decks.rst`).
 
 ## Using the repository
 
@@ -129,6 +139,8 @@ lists with their versions and the steps they run.
 | `make equiv-partition equiv-top` | equivalence of the netlists to the RTL |
 | `make check-layout` | flat timing, die figures and the flat drop (`doc/checks.rst`) |
 | `make check-scan-shift check-mbist-netlist` | the gate-level runs of the final netlist (`tests/README.rst`) |
+| `make check-mbist-netlist-timed check-four-state-netlist` | MBIST with the layout's delays at both corners, and the four-state run of the final netlist |
+| `make check-model check-handoff-sdc` | the hand-off timing view against flat timing, and the stand-alone constraints |
 | `make check-floorplan-top check-route` | the floorplan and routed-result checks |
 | `make drc-top` | the kit's DRC deck on the merged top GDS, about 50 minutes |
 | `make antenna-strict-top` | the kit's antenna deck on the merged top GDS, with a diode counted only on the layers that join it to the gate, about 25 minutes |
@@ -136,9 +148,11 @@ lists with their versions and the steps they run.
 | `make grid-trial-top` | a quick drop trial of the top's grid with a fixed power in each partition (`runs/2026-12-24-supply-grid.rst`) |
 
 Each own check has a target that feeds it a bad input and must fail:
-`check-flat-timing-bad`, `check-die-bad`, `check-flat-ir-bad`,
-`check-scan-shift-fault`, `check-mbist-netlist-fault` and
-`check-markers-bad` (the marker count of the kit's decks).
+`check-flat-timing-bad`, `check-die-bad`, `check-die-outline-bad`,
+`check-flat-ir-bad`, `check-scan-shift-fault`, `check-mbist-netlist-fault`,
+`check-mbist-netlist-timed-fault`, `check-four-state-netlist-fault`,
+`check-model-bad`, `check-handoff-sdc-bad` and `check-markers-bad` (the
+marker count of the kit's decks).
 
 Documents: `doc/specification.rst` (the plan and specification),
 `doc/interface.rst` (ports and registers), `doc/design_review.rst`,
