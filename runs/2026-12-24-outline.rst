@@ -109,3 +109,46 @@ see it too, the skew came to 0.778 ns (insertion 4.585 ns, flat setup
    * - same, kit via values in every step of the top
      - 4.585
      - 0.778
+
+Sign-off of the partition
+-------------------------
+
+The partition's whole sign-off run on this layout (commit ``1b431f1``,
+``-j 6``, recorded into ``runs/signoff.csv``) ends::
+
+    SIGNOFF FAIL flux_partition (not signed off): 27 passed; failed: electrical
+
+with one net over its capacitance limit in every mode::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst max_cap10268/X 314.8 fF (at most 300)
+
+The net is driven by an ``sg13g2_buf_1`` that the flow's repair placed for
+this limit, and it met the limit with its 20 % margin on the flow's own
+estimate, but not at sign-off's 1.12 times the extracted capacitance. It
+is listed in ``signoff/pending``; an ECO on the routed partition that
+splits the net or upsizes the buffer is to clear it.
+
+.. list-table:: Partition sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``dd990cf`` (larger die)
+     - This layout
+   * - setup slack, worst mode and corner
+     - +0.420 ns
+     - +0.225 ns
+   * - hold slack
+     - +0.057 ns
+     - +0.058 ns
+   * - power (peak-workload span on this layout)
+     - 113.72 mW
+     - 118.45 mW
+   * - static drop
+     - 0.11 %
+     - 0.31 %
+   * - mutants, all and control
+     - 26 of 30, 16 of 20
+     - 26 of 30 (86.7 %), 16 of 20 (80 %)
+   * - die
+     - 2,346,820 um2
+     - 2,154,690 um2

@@ -37,8 +37,8 @@ sign-off runs.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | die outline | at most 10,300,000 um2, 1.25 to 1.35 : 1 | 3721.44 x 2763.18 um, 10,283,009 um2, 1.347 : 1 | `make check-die` |
-| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | sign-off slack passes at both levels in every mode; router +0.218 ns partition, +0.177 ns top; flat +0.070 ns | sign-off runs, `make check-flat-timing` |
-| hold, fast corner, 50 ps uncertainty | met | sign-off slack passes at both levels; flat +0.042 ns | as above |
+| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.225 ns (sign-off, every mode); top: sign-off slack passes in every mode; flat +0.070 ns | sign-off runs, `make check-flat-timing` |
+| hold, fast corner, 50 ps uncertainty | met | partition +0.058 ns (sign-off); top: sign-off slack passes; flat +0.042 ns | as above |
 | throughput | 2 samples a cycle a partition | 2.0 | bench `workload` |
 | last sample to flux word | 33 cycles or fewer | 30 | bench `workload` |
 | insertion delay, pin to any flop or memory | 5.1 ns at most | 4.585 ns | `make check-flat-timing`, slow corner |
@@ -46,12 +46,13 @@ sign-off runs.
 | plain channel width | 40 um at most | 39.84 um | `make check-die` |
 | starting utilization | 62% | die 62% of the frozen design's placed area; partition 68.2% | `make check-die`, floorplan check |
 | cells | 118,000 in all, 25,500 a partition | about 45,500 a partition without buffers and ties, about 8,100 at the top | partition placement, top synthesis |
-| static IR drop | partition 0.5%, top 1.1%, flat 2% at 1.25 times | not taken on this layout; on the `dd990cf` layout with the peak-workload power: 0.116%, 0.935%, 1.74% | `runs/2026-12-24-peak-power.rst` |
+| static IR drop, peak-workload power | partition 0.5%, top 1.1%, flat 2% at 1.25 times | partition 0.31% at 118.45 mW; top and flat not taken on this layout (on the `dd990cf` layout: 0.935% and 1.74%) | partition sign-off run, `runs/2026-12-24-peak-power.rst` |
 | electrical limits | met | **partition: one net 314.8 fF against 300 fF at the slow corner**; top passes | sign-off runs |
 | antenna, DRC, LVS | clean, no waivers | partition: antenna and LVS pass in sign-off; top: see Status | sign-off runs |
 | decap | 4% of cell area a partition | 4.42% | `make check-die` |
 | spare gates and scan flops | 1% of instances, within 150 um | 2.15%, 149.85 um | `make check-die` |
 | coverage, lines and branches | 90% | partition run passes | partition sign-off run |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 and 16 | partition sign-off run |
 | scan shift through every chain at 25 MHz | no mismatch | passes | `make check-scan-shift` |
 | MBIST on the final netlist | passes | STATUS 0xA, MBIST_FAIL 0 at zero delay | `make check-mbist-netlist` |
 | equivalence of the routed netlists | proved | both levels equivalent | `make equiv-partition equiv-top` |
