@@ -152,3 +152,19 @@ splits the net or upsizes the buffer is to clear it.
    * - die
      - 2,346,820 um2
      - 2,154,690 um2
+
+Drop and antenna on the new die
+-------------------------------
+
+``make check-flat-ir`` on this layout, with the partition's recorded run,
+read the top's own drop in sign-off's analysis and added the partitions'
+TopMetal1 leg::
+
+    pass drop/VDD: 0.81792 % (at most 1.1), 9.81 mV at u_partition_1 (2788.52, 627.48)
+    pass drop/VSS: 0.82433 % (at most 1.1), 9.89 mV at clkbuf_7_1_0_clock_east_registers_net (2135.28, 1387.65)
+    ok    VDD at 1.25 times the workload's power: 1.80 % of 1.20 V, at most 2.0 %
+    ok    VSS at 1.25 times the workload's power: 1.54 % of 1.20 V, at most 2.0 %
+
+Fifteen straps a row carry the current of the shorter partitions as
+seventeen did on the larger die (top 0.935 % on VDD there). ``make
+antenna-strict-top`` on the merged GDS (21 minutes) found 0 markers.

@@ -46,9 +46,9 @@ sign-off runs.
 | plain channel width | 40 um at most | 39.84 um | `make check-die` |
 | starting utilization | 62% | die 62% of the frozen design's placed area; partition 68.2% | `make check-die`, floorplan check |
 | cells | 118,000 in all, 25,500 a partition | about 45,500 a partition without buffers and ties, about 8,100 at the top | partition placement, top synthesis |
-| static IR drop, peak-workload power | partition 0.5%, top 1.1%, flat 2% at 1.25 times | partition 0.31% at 118.45 mW; top and flat not taken on this layout (on the `dd990cf` layout: 0.935% and 1.74%) | partition sign-off run, `runs/2026-12-24-peak-power.rst` |
+| static IR drop, peak-workload power | partition 0.5%, top 1.1%, flat 2% at 1.25 times | partition 0.31% at 118.45 mW; top 0.82% on VDD and VSS; flat 1.44% and 1.23% (1.80% and 1.54% at 1.25 times) | partition sign-off run, top drop run of `make check-flat-ir` |
 | electrical limits | met | **partition: one net 314.8 fF against 300 fF at the slow corner**; top passes | sign-off runs |
-| antenna, DRC, LVS | clean, no waivers | partition: antenna and LVS pass in sign-off; top: see Status | sign-off runs |
+| antenna, DRC, LVS | clean, no waivers | partition: antenna, DRC and LVS pass in sign-off; top: antenna passes in sign-off, and the stricter antenna reading of the merged GDS flags no marker; the top's DRC and LVS are in the sign-off run that was under way at this commit | sign-off runs, `make antenna-strict-top` |
 | decap | 4% of cell area a partition | 4.42% | `make check-die` |
 | spare gates and scan flops | 1% of instances, within 150 um | 2.15%, 149.85 um | `make check-die` |
 | coverage, lines and branches | 90% | partition run passes | partition sign-off run |
@@ -104,10 +104,11 @@ Open:
   branch (`u_sample_ingress`) arrives at 4.585 ns and the partitions'
   memories from 3.807 ns. With the flow's own via values it had read
   0.588 ns on the larger die (`runs/2026-12-24-outline.rst`);
-- not taken on this layout: the top's power, drop and `levels` checks, the
-  flat drop, `make signoff` from a clean checkout, and the kit's decks beyond
-  sign-off (`make drc-top`, `make drc-extra-top`); their last figures are
-  those of the `dd990cf` layout;
+- not taken on this layout: the top's whole sign-off run (its `levels`
+  check waits for the partition's pass), `make signoff` from a clean
+  checkout, and the kit's decks beyond sign-off other than the stricter
+  antenna reading (`make drc-top`, `make drc-extra-top`), whose last
+  figures are those of the `dd990cf` layout;
 - the hand-off GDS still merges the kit's memory files and the partitions'
   GDS by adding them, so some memory cells hold their shapes two or three
   times (12,996 duplicates on the `dd990cf` layout, with the same merged
