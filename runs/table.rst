@@ -164,3 +164,19 @@ Runs
      - not recorded
      - sign-off DRC clean on both levels
      - 824,400 and 251,632
+   * - partition 1815.36 x 1186.92 um, repair in mbist, kit's via resistance (commit 1b431f1)
+     - final GDS, views, whole sign-off run
+     - +0.218 func, +0.055 mbist (router, slow, extracted), +0.225 sign-off
+     - 0.000
+     - +0.070 (router, fast), +0.058 sign-off
+     - not recorded
+     - 0 router markers, sign-off DRC clean; one net over its capacitance limit
+     - 830,015
+   * - top 3721.44 x 2763.18 um on that partition (commit 1b431f1)
+     - detailed route, merged and filled GDS, sign-off without levels
+     - +0.177 func (router, slow, extracted), +0.070 flat
+     - 0.000
+     - +0.042 (router, fast), +0.042 flat
+     - 3 tracks over on 2 edges, every one with free tracks
+     - 0 router markers, 0 antenna faults, 0 markers in the stricter antenna reading
+     - not recorded
