@@ -48,7 +48,7 @@ sign-off runs.
 | cells | 118,000 in all, 25,500 a partition | about 45,500 a partition without buffers and ties, about 8,100 at the top | partition placement, top synthesis |
 | static IR drop, peak-workload power | partition 0.5%, top 1.1%, flat 2% at 1.25 times | partition 0.31% at 118.45 mW; top 0.82% on VDD and VSS; flat 1.44% and 1.23% (1.80% and 1.54% at 1.25 times) | partition sign-off run, top drop run of `make check-flat-ir` |
 | electrical limits | met | **partition: one net 314.8 fF against 300 fF at the slow corner**; top passes | sign-off runs |
-| antenna, DRC, LVS | clean, no waivers | partition: antenna, DRC and LVS pass in sign-off; top: antenna passes in sign-off, and the stricter antenna reading of the merged GDS flags no marker; the top's DRC and LVS are in the sign-off run that was under way at this commit | sign-off runs, `make antenna-strict-top` |
+| antenna, DRC, LVS | clean, no waivers | partition: antenna, DRC and LVS pass in sign-off; top: antenna passes in sign-off, and the stricter antenna reading of the merged GDS flags no marker; the top's DRC and LVS did not finish in the run on this layout | sign-off runs, `make antenna-strict-top` |
 | decap | 4% of cell area a partition | 4.42% | `make check-die` |
 | spare gates and scan flops | 1% of instances, within 150 um | 2.15%, 149.85 um | `make check-die` |
 | coverage, lines and branches | 90% | partition run passes | partition sign-off run |
@@ -104,6 +104,11 @@ Open:
   branch (`u_sample_ingress`) arrives at 4.585 ns and the partitions'
   memories from 3.807 ns. With the flow's own via values it had read
   0.588 ns on the larger die (`runs/2026-12-24-outline.rst`);
+- the top's sign-off run on this layout (every group but power, drop,
+  `levels` and `record`) passed 21 checks, slack, electrical, clocks,
+  routing, antenna and equivalence among them, but had not finished its
+  coverage, mutants, gatesim, DRC, LVS and goals checks at this commit, so
+  those stand unchecked on this layout;
 - not taken on this layout: the top's whole sign-off run (its `levels`
   check waits for the partition's pass), `make signoff` from a clean
   checkout, and the kit's decks beyond sign-off other than the stricter
