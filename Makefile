@@ -21,6 +21,18 @@ endef
 # Replace a result only when it differs
 keep_if_same = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
+# Merge a level's final DEF with the GDS files that its flow settings list
+# Each cell is read once, from the first file that defines it.
+# $(1) settings, $(2) flow folder, $(3) design, $(4) output, $(5) log, $(6) further flow variables
+merge_gds = { $(call orfs,$(1),$(2),do-klayout_tech do-klayout $(6)) > $(5) 2>&1 \
+	  || { tail -n 30 $(5); false; }; } && \
+	files="$$($(call orfs,$(1),$(2),print-GDS_FILES $(6)) | sed -n 's/^GDS_FILES: //p')" && \
+	{ test -n "$$files" || { echo "merge: the flow settings list no GDS files"; false; }; } && \
+	{ klayout -b -r scripts/merge_gds.py -rd tech_file=$(2)/objects/ihp-sg13g2/$(3)/base/klayout.lyt \
+	  -rd def_file=$(2)/results/ihp-sg13g2/$(3)/base/6_final.def -rd design=$(3) -rd gds_files="$$files" \
+	  -rd output=$(4) >> $(5) 2>&1 || { tail -n 20 $(5); false; }; } && \
+	grep -h "^merge:" $(5)
+
 # Draw a DEF with the open router, which renders without a window
 picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) openroad -no_init -exit flow/flux_partition/picture.tcl > $(3) 2>&1 \
 	|| { tail -n 20 $(3); false; }
@@ -53,6 +65,7 @@ $(eval $(call digest,$(PARTITION)/grt/inputs.sha,$(PARTITION_FLOW)/route.mk $(PA
 	$(addprefix $(PARTITION_FLOW)/,fastroute.tcl pre_global_route.tcl post_global_route.tcl),$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/route/inputs.sha,$(PARTITION_FLOW)/route.mk $(PARTITION_FLOW)/pre_detail_route.tcl tools/flow.mk,$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/final/inputs.sha,$(PARTITION_FLOW)/finish.mk $(PARTITION_FLOW)/fill.json,$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/final/merge_inputs.sha,$(PARTITION_CONFIG) scripts/merge_gds.py,$(VERSIONS) $(shell klayout -v)))
 $(eval $(call digest,$(PARTITION)/final/fill_inputs.sha,$(PARTITION_FLOW)/fill_gds.py,$(VERSIONS) $(shell klayout -v)))
 $(eval $(call digest,$(PARTITION)/final/picture_inputs.sha,$(PARTITION_FLOW)/picture_gds.py,$(shell klayout -v)))
 $(eval $(call digest,$(PARTITION)/final/density_inputs.sha,$(PARTITION_FLOW)/density.sh,$(shell klayout -v)))
@@ -172,19 +185,24 @@ $(PARTITION)/place/congestion.txt: $(PARTITION)/place/flux_partition.odb $(PARTI
 	  CORNER=slow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5)
 	@grep -h "GRT-9010\|GRT-9011" $(PARTITION)/place/congestion.log; cat $@
 
-# Metal fill, final database and merged GDS
+# Metal fill and final database
 # The platform sets its own fill rules over those of the settings, so the
 # partition's rules file is given on the command line.
 $(PARTITION)/final/flux_partition.odb: $(PARTITION)/route/flux_partition.odb $(PARTITION)/final/inputs.sha
-	@echo "flow: metal fill and GDS"
+	@echo "flow: metal fill and final database"
 	cp $< $(PARTITION_RESULTS)/5_route.odb
-	$(call orfs,$(PARTITION_CONFIG),$(PARTITION_ORFS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	$(call orfs,$(PARTITION_CONFIG),$(PARTITION_ORFS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
 	  FILL_CONFIG=$(PARTITION_FLOW)/fill.json) > $(@D)/orfs.log 2>&1 || { tail -n 30 $(@D)/orfs.log; false; }
-	cp $(PARTITION_RESULTS)/6_final.gds $(@D)/merged.gds
 	cp $(PARTITION_RESULTS)/6_final.odb $@
 
+# Merge the final DEF with the cells' GDS
+$(PARTITION)/final/merged.gds: $(PARTITION)/final/flux_partition.odb $(PARTITION)/final/merge_inputs.sha
+	@echo "flow: GDS merge"
+	@$(call merge_gds,$(PARTITION_CONFIG),$(PARTITION_ORFS),flux_partition,$(@D)/merging.gds,$(@D)/merge.log)
+	mv $(@D)/merging.gds $@
+
 # Add the fill that the database leaves out
-$(PARTITION)/final/flux_partition.gds: $(PARTITION)/final/flux_partition.odb $(PARTITION)/final/fill_inputs.sha
+$(PARTITION)/final/flux_partition.gds: $(PARTITION)/final/merged.gds $(PARTITION)/final/fill_inputs.sha
 	@echo "flow: GDS fill"
 	python3 $(PARTITION_FLOW)/fill_gds.py $(@D)/merged.gds $@.new > $(@D)/fill.log 2>&1 || { tail -n 20 $(@D)/fill.log; false; }
 	mv $@.new $@

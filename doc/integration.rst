@@ -7,6 +7,19 @@ SPEF, and the SDC of each mode. ``make handoff`` builds them under
 ``build/handoff/``. This page tells you what the SoC top level must provide
 around the macro.
 
+Layout views
+------------
+
+The GDS holds every cell once. Each kit cell, a memory's inner cells
+included, is the kit's own definition, and ``make check-gds-cells`` holds
+both levels' GDS to the kit's files shape by shape. The LEF abstract
+obstructs every metal from Metal1 to TopMetal2 over the whole die, so you
+reach the pins from outside the edge and route nothing over the macro. Its
+pins lie on the layers and at the places of the GDS pins, and each supply
+rail has its five TopMetal2 taps, which ``make check-handoff-lef`` compares
+with the final DEF and GDS. ``make handoff`` runs both checks before it
+collects the views.
+
 Placement and pins
 ------------------
 

@@ -1,7 +1,7 @@
 # Layout checks across both levels
 
-.PHONY: check-layout check-flat-timing check-die check-die-outline-bad check-flat-ir \
-	check-flat-timing-bad check-die-bad check-flat-ir-bad check-markers-bad
+.PHONY: check-layout check-flat-timing check-die check-die-outline-bad check-flat-ir check-gds-cells \
+	check-flat-timing-bad check-die-bad check-flat-ir-bad check-markers-bad check-gds-cells-bad
 
 FLAT_TIMING := build/checks/flat_timing
 DIE_FIGURES := build/checks/die
@@ -141,3 +141,25 @@ check-markers-bad:
 	  '  <values><value>edge-pair: (1,1;1,2)/(1.1,1;1.1,2)</value></values></item></items>' \
 	  '</report-database>' > build/checks/markers/one_marker.lyrdb
 	python3 scripts/marker_summary.py build/checks/markers/one_marker.lyrdb
+
+# Compare the cells of both levels' GDS with the kit's GDS files
+GDS_CELLS := build/checks/gds_cells
+GDS_CELLS_KIT_1P := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+gds_cells = python3 scripts/check_gds_cells.py $(1) --top $(2) \
+	--cells $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	--memories $(GDS_CELLS_KIT_1P) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+	> $(3) || status=1; cat $(3);
+
+check-gds-cells: $(CHECK_TOP)/final/flux_readout.gds $(CHECK_PARTITION)/final/flux_partition.gds
+	@mkdir -p $(GDS_CELLS)
+	@status=0; \
+	$(call gds_cells,$(CHECK_PARTITION)/final/flux_partition.gds,flux_partition,$(GDS_CELLS)/flux_partition.txt) \
+	$(call gds_cells,$(CHECK_TOP)/final/flux_readout.gds,flux_readout,$(GDS_CELLS)/flux_readout.txt) \
+	echo "gds cells of both levels: $$([ $$status = 0 ] && echo passed || echo FAILED)"; exit $$status
+
+# Feed the top's GDS with the single-port memory's GDS added once more, as
+# the flow's stock merge did, which must fail
+check-gds-cells-bad: $(CHECK_TOP)/final/flux_readout.gds
+	@mkdir -p $(GDS_CELLS)/bad
+	python3 scripts/gds_add_again.py $< $(GDS_CELLS_KIT_1P) $(GDS_CELLS)/bad/doubled.gds
+	@status=0; $(call gds_cells,$(GDS_CELLS)/bad/doubled.gds,flux_readout,$(GDS_CELLS)/bad/flux_readout.txt) exit $$status

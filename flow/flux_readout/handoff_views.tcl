@@ -1,7 +1,4 @@
-# Abstract and netlist of the top
+# Netlist of the top (its abstract comes from handoff_lef.tcl)
 
 read_db $::env(DATABASE)
-
-# Write the abstract and the netlist
-write_abstract_lef -bloat_occupied_layers $::env(OUT)/flux_readout.lef
 write_verilog $::env(OUT)/flux_readout.v

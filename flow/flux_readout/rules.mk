@@ -44,7 +44,7 @@ $(eval $(call digest,$(TOP)/grt/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
 $(eval $(call digest,$(TOP)/route/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
 	$(addprefix $(TOP_FLOW)/,post_detail_route.tcl extraction.tcl modes.tcl layout.sdc layout_scan_shift.sdc) $(PARTITION_FLOW)/kit_vias.tcl,$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/final/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_PARTITION_LEF) $(TOP_PARTITION_GDS) \
-	$(addprefix $(TOP_FLOW)/,fill.py image.tcl),$(TOP_VERSIONS)))
+	scripts/merge_gds.py $(addprefix $(TOP_FLOW)/,fill.py image.tcl),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/timing_inputs.sha,$(TOP_SDC) $(TOP_PARTITION_LIBS) \
 	$(addprefix $(TOP_FLOW)/,stage_timing.tcl clock_report.tcl clock_common.tcl extraction.tcl layer_rc.tcl) $(PARTITION_FLOW)/kit_vias.tcl,$(TOP_VERSIONS)))
 
@@ -179,16 +179,19 @@ $(TOP)/route/timing.txt: $(TOP)/route/flux_readout.odb $(TOP)/timing_inputs.sha
 
 # Final database, DEF and the GDS merged with the memories and partitions,
 # then metal and active fill
+# The settings list the kit's GDS files ahead of the partition's, so its
+# copies of kit cells are skipped in the merge.
 $(TOP)/final/flux_readout.gds: $(TOP)/route/flux_readout.odb $(TOP)/final/inputs.sha
 	@echo "flow: top final database and GDS"
 	@test -f $(TOP_PARTITION_GDS) || { echo "no partition GDS at $(TOP_PARTITION_GDS)"; false; }
 	cp $< $(TOP_RESULTS)/5_route.odb
-	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),do-finish do-gds $(TOP_ORFS_VARIABLES)) \
+	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),do-finish $(TOP_ORFS_VARIABLES)) \
 	  > $(@D)/orfs.log 2>&1 || { tail -n 30 $(@D)/orfs.log; false; }
 	cp $(TOP_RESULTS)/6_final.odb $(@D)/flux_readout.odb
 	cp $(TOP_RESULTS)/6_final.def $(@D)/flux_readout.def
 	cp $(TOP_RESULTS)/6_final.v $(@D)/flux_readout.v
-	klayout -b -r $(TOP_FLOW)/fill.py -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(@D)/filled.gds \
+	@$(call merge_gds,$(TOP_CONFIG),$(TOP_ORFS),flux_readout,$(@D)/merged.gds,$(@D)/merge.log,$(TOP_ORFS_VARIABLES))
+	klayout -b -r $(TOP_FLOW)/fill.py -rd input=$(@D)/merged.gds -rd output=$(@D)/filled.gds \
 	  -rd design=flux_readout > $(@D)/fill.log 2>&1 || { tail -n 20 $(@D)/fill.log; false; }
 	@grep -h "^fill:" $(@D)/fill.log
 	mv $(@D)/filled.gds $@
