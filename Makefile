@@ -64,6 +64,8 @@ $(eval $(call digest,$(PARTITION)/cts/inputs.sha,$(PARTITION_FLOW)/cts.mk $(PART
 $(eval $(call digest,$(PARTITION)/grt/inputs.sha,$(PARTITION_FLOW)/route.mk $(PARTITION_SDC) \
 	$(addprefix $(PARTITION_FLOW)/,fastroute.tcl pre_global_route.tcl post_global_route.tcl),$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/route/inputs.sha,$(PARTITION_FLOW)/route.mk $(PARTITION_FLOW)/pre_detail_route.tcl tools/flow.mk,$(VERSIONS)))
+$(eval $(call digest,$(PARTITION)/eco/inputs.sha,$(PARTITION_SDC) \
+	$(addprefix $(PARTITION_FLOW)/,eco.tcl corner.tcl kit_vias.tcl fastroute.tcl),$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/final/inputs.sha,$(PARTITION_FLOW)/finish.mk $(PARTITION_FLOW)/fill.json,$(VERSIONS)))
 $(eval $(call digest,$(PARTITION)/final/merge_inputs.sha,$(PARTITION_CONFIG) scripts/merge_gds.py,$(VERSIONS) $(shell klayout -v)))
 $(eval $(call digest,$(PARTITION)/final/fill_inputs.sha,$(PARTITION_FLOW)/fill_gds.py,$(VERSIONS) $(shell klayout -v)))
@@ -185,10 +187,17 @@ $(PARTITION)/place/congestion.txt: $(PARTITION)/place/flux_partition.odb $(PARTI
 	  CORNER=slow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5)
 	@grep -h "GRT-9010\|GRT-9011" $(PARTITION)/place/congestion.log; cat $@
 
+# Load ECO on the extracted wires of the routed partition
+$(PARTITION)/eco/flux_partition.odb: $(PARTITION)/route/flux_partition.odb $(PARTITION)/eco/inputs.sha
+	@echo "flow: load ECO"
+	$(call route_script,$(PARTITION_FLOW)/eco.tcl,$(@D)/eco.log,DATABASE=$< OUTPUT=$@.new WORK=$(@D) CORNER=slow)
+	@grep -h "^eco:" $(@D)/eco.log
+	mv $@.new $@
+
 # Metal fill and final database
 # The platform sets its own fill rules over those of the settings, so the
 # partition's rules file is given on the command line.
-$(PARTITION)/final/flux_partition.odb: $(PARTITION)/route/flux_partition.odb $(PARTITION)/final/inputs.sha
+$(PARTITION)/final/flux_partition.odb: $(PARTITION)/eco/flux_partition.odb $(PARTITION)/final/inputs.sha
 	@echo "flow: metal fill and final database"
 	cp $< $(PARTITION_RESULTS)/5_route.odb
 	$(call orfs,$(PARTITION_CONFIG),$(PARTITION_ORFS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
