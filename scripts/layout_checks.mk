@@ -23,7 +23,7 @@ CHECK_LEFS := $(CHECK_TECH_LEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_std
 
 # Run every check, each to its end
 check-layout:
-	@status=0; for check in check-flat-timing check-die check-flat-ir; do \
+	@status=0; for check in check-flat-timing check-die check-flat-ir check-gds-cells; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; \
 	echo "layout checks: $$([ $$status = 0 ] && echo passed || echo FAILED)"; exit $$status
 

@@ -108,6 +108,23 @@ proc mean_of {names {scene ""}} {
   mean $times
 }
 
+# Bring each side's two strip trees to one arrival
+# The strips hold different numbers of registers, so their trees differ in
+# depth; the earlier one waits for the later.
+dict for {side branch} $::clock_branches {
+  set names [lsearch -all -inline [dict keys $::clock_strips] clock_${side}_registers_*]
+  if {[llength $names] != 2} continue
+  set means [lmap name $names {mean_of [dict get $::clock_strips $name]}]
+  set early [expr {[lindex $means 0] <= [lindex $means 1] ? 0 : 1}]
+  set name [lindex $names $early]
+  set need [expr {abs([lindex $means 1] - [lindex $means 0])}]
+  lassign [add_delay [[$block findInst $name] findITerm A] $need \
+    [list mean_of [dict get $::clock_strips $name]] ${name}_delay] gained cells
+  lappend ::clock_trunk_cells {*}$cells
+  puts [format "clock balance: %s strips at %s ns, %s delayed by %.3f ns" $side \
+    [join [lmap mean $means {format %.3f $mean}] " and "] $name $gained]
+}
+
 # Balance the register trees against the partitions
 # A partition's registers see their clock the view's own latency after its
 # pin. The top's registers of each side are delayed to the middle of that
@@ -179,11 +196,24 @@ proc tree_nets {root dbu} {
 # much again as a miss, since long clock wires came out later once routed
 # than their estimate.
 proc pick_tap {nets aim x y offset scene} {
+  set best [pick_tap_within 450.0 $nets $aim $x $y $offset $scene]
+  if {$best eq ""} {
+    set best [pick_tap_within 900.0 $nets $aim $x $y $offset $scene]
+  }
+  return $best
+}
+
+# Pick a tap no further than a reach
+# The capture unit's clock gate once took a tap 861 um away, on the wire to
+# a partition's pin that crosses the capture memory; routed, its 201
+# registers came 0.3 ns after the aim, the latest of the die. Taps within
+# 450 um are taken first.
+proc pick_tap_within {reach nets aim x y offset scene} {
   set best ""
   foreach entry $nets {
     lassign $entry net sense driver place
     set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-    if {$distance > 900.0} continue
+    if {$distance > $reach} continue
     set arrival [clock_mid [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $scene]
     if {$arrival eq ""} continue
     if {$sense} {
@@ -229,6 +259,14 @@ proc hang {iterms tap distance place pin_x pin_y name {size ""}} {
   estimate_parasitics -placement
 }
 
+# Cost of a miss: an early arrival can be padded with delay cells, so it
+# counts less than a late one. At a quarter, the MBIST controller's gate
+# took a tap 0.2 ns late over one 1.1 ns early, and its registers came last
+# on the die once routed.
+proc miss_cost {miss} {
+  expr {$miss >= 0.0 ? $miss : -0.15 * $miss}
+}
+
 # Join held pins to the tree and aim a measure at a time
 # The cell delay and whatever lies behind the pins are learnt from each try.
 proc hang_and_aim {iterms root aim measure name offset {scene ""}} {
@@ -247,7 +285,7 @@ proc hang_and_aim {iterms root aim measure name offset {scene ""}} {
     hang $iterms {*}$choice $pin_x $pin_y $name
     set miss [expr {[{*}$measure] - $aim}]
     puts [format "clock balance: try %d, tap %s, miss %.3f ns" $try [[lindex $choice 0] getName] $miss]
-    lappend tried [list [expr {abs($miss)}] $choice]
+    lappend tried [list [miss_cost $miss] $choice]
     if {abs($miss) < $::tolerance} break
     set offset [expr {$offset + $miss}]
   }
@@ -261,7 +299,7 @@ proc hang_and_aim {iterms root aim measure name offset {scene ""}} {
       hang $iterms {*}$best $pin_x $pin_y $name $size
       set miss [expr {[{*}$measure] - $aim}]
       puts [format "clock balance: tap %s with sg13g2_buf_%d, miss %.3f ns" [[lindex $best 0] getName] $size $miss]
-      lappend sized [list [expr {abs($miss)}] $size]
+      lappend sized [list [miss_cost $miss] $size]
     }
     set size [lindex [lsort -real -index 0 $sized] 0 1]
     hang $iterms {*}$best $pin_x $pin_y $name $size
@@ -269,6 +307,17 @@ proc hang_and_aim {iterms root aim measure name offset {scene ""}} {
     hang $iterms {*}$best $pin_x $pin_y $name
   }
   lappend ::clock_trunk_cells $name
+
+  # Pad an early arrival with delay cells ahead of the cell
+  # The taps of the trunk and of the register trees can lie 0.5 ns apart
+  # or more, and a long wire to a later tap crossed a memory once routed.
+  set miss [expr {[{*}$measure] - $aim}]
+  if {$miss < -$::tolerance} {
+    set block [ord::get_db_block]
+    lassign [add_delay [[$block findInst $name] findITerm A] [expr {-$miss}] $measure ${name}_delay] gained cells
+    lappend ::clock_trunk_cells {*}$cells
+    puts [format "clock balance: %s padded by %.3f ns with %d cells" $name $gained [llength $cells]]
+  }
   return [list [{*}$measure] [[lindex $best 0] getName] [lindex $best 1]]
 }
 
@@ -358,7 +407,7 @@ dict for {name pins} $memories {
 # Keep the trunk and the cells added here as they are
 foreach name $::clock_trunk_cells {
   set_dont_touch [get_cells $name]
-  if {![string match *_registers $name]} {
+  if {![dict exists $::clock_strips $name]} {
     set_dont_touch [get_nets ${name}_net]
   }
 }

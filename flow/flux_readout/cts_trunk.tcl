@@ -125,17 +125,79 @@ set trunk_y [expr {$spine_y0 + 15.0}]
 set net [clock_run clock_climb $lane_x $port_y $lane_x $trunk_y $step $root]
 set net [clock_run clock_spine $lane_x $trunk_y $centre_x $trunk_y $step $net]
 
+# Read the memories that stand in the spine
+# Wires between registers north and south of one go round its ends, which
+# the tree builder does not see: a leaf cluster or branch that held both
+# came up to 0.3 ns late once routed.
+set spine_memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "flux_partition"} continue
+  set box [$inst getBBox]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {$y1 > $spine_y0 && $y0 < $spine_y1} {
+    lappend spine_memories [list [expr {[$box xMin] / double($dbu)}] $y0 [expr {[$box xMax] / double($dbu)}] $y1]
+  }
+}
+
+# Tell whether a register lies in the spine's north strip
+# Beside a memory the strips part at its middle, elsewhere at the spine's.
+proc north_strip {x y memories middle} {
+  foreach memory $memories {
+    lassign $memory x0 y0 x1 y1
+    if {$x > $x0 - 20.0 && $x < $x1 + 20.0} {
+      return [expr {$y > ($y0 + $y1) / 2.0}]
+    }
+  }
+  expr {$y > $middle}
+}
+
+# Point from which a strip's tree starts
+# The south strip starts at the register root. The north strip starts north
+# of the spine's middle, and beyond the end of a memory that stands at the
+# root's x, so that its feed runs clear of the memory as the estimate has it.
+proc strip_start {x memories north_y} {
+  foreach memory $memories {
+    lassign $memory x0 y0 x1 y1
+    if {$x > $x0 - 20.0 && $x < $x1 + 20.0} {
+      set x [expr {$x - ($x0 - 20.0) < ($x1 + 20.0) - $x ? $x0 - 20.0 : $x1 + 20.0}]
+      return [list $x [expr {max($north_y, $y1 + 5.0)}]]
+    }
+  }
+  list $x $north_y
+}
+
 # Branch east and west, equal in length
 # Each branch ends in a cell that drives the partitions' pins through one
 # buffer each, placed midway between the pins, and the root of that side's
-# register tree.
+# register trees. Each side's registers get one tree in the spine's south
+# strip and one in its north strip, so that no cluster spans a memory.
 set ::clock_branches {}
+set ::clock_strips {}
 foreach side {west east} x [list $west_x $east_x] registers [list $west_registers $east_registers] {
   set end [clock_run clock_${side} $centre_x $trunk_y $x $trunk_y $step $net]
   set partition_root [clock_cell sg13g2_buf_16 clock_${side}_partitions $x $trunk_y $end]
   set register_root [clock_cell sg13g2_buf_16 clock_${side}_registers $x $trunk_y $end]
+  set strips {south {} north {}}
   foreach iterm $registers {
-    $iterm connect $register_root
+    lassign [centre [[$iterm getInst] getBBox] $dbu] reg_x reg_y
+    dict lappend strips [expr {[north_strip $reg_x $reg_y $spine_memories $spine_mid] ? "north" : "south"}] $iterm
+  }
+  dict for {strip iterms} $strips {
+    if {![llength $iterms]} continue
+    if {$strip eq "south"} {
+      lassign [list $x $trunk_y] strip_x strip_y
+    } else {
+      lassign [strip_start $x $spine_memories [expr {$spine_mid + 15.0}]] strip_x strip_y
+    }
+    set name clock_${side}_registers_$strip
+    set strip_net [clock_cell sg13g2_buf_16 $name $strip_x $strip_y $register_root]
+    foreach iterm $iterms {
+      $iterm connect $strip_net
+    }
+    dict set ::clock_strips $name [lmap iterm $iterms {[$iterm getInst] getName}]
+    puts [format "cts trunk: %s tree of %d registers from (%.1f, %.1f)" $name [llength $iterms] $strip_x $strip_y]
   }
   set drivers {}
   foreach iterm $partition_pins {
@@ -173,10 +235,10 @@ foreach iterm $mux_pins {
 
 # Keep the trunk as built
 # Repair would size or remove its cells, and the tree builder would buffer
-# its nets again. The register roots' nets stay free for the tree builder.
+# its nets again. The strip roots' nets stay free for the tree builder.
 foreach name $::clock_trunk_cells {
   set_dont_touch [get_cells $name]
-  if {![string match *_registers $name]} {
+  if {![dict exists $::clock_strips $name]} {
     set_dont_touch [get_nets ${name}_net]
   }
 }
@@ -188,8 +250,8 @@ puts "cts trunk: [llength $::clock_trunk_cells] cells from the clock pin to the 
 # since only listed nets get a tree.
 set pclk_net [$block findNet clock_pclk_spine_net]
 set tree_nets {}
-dict for {side branch} $::clock_branches {
-  lappend tree_nets [lindex $branch 1]_net
+foreach name [dict keys $::clock_strips] {
+  lappend tree_nets ${name}_net
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -199,7 +261,12 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm X] getNet] getName]
   }
 }
+# Give the non-default rule to the roots alone
+# With the partitions' models covering most of the core, the tree builder
+# rules every level at double width and spacing. In the crowded spine the
+# router then took a branch of the west register tree 700 um round its
+# pins, and its registers came 0.23 ns after the rest of the tree.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $step \
-  -clk_nets $tree_nets]
+  -apply_ndr root_only -clk_nets $tree_nets]
 puts "cts trunk: trees on [join $tree_nets {, }]"

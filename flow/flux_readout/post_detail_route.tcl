@@ -19,6 +19,7 @@ set ::env(SETUP_SLACK_MARGIN) 0.25
 set ::env(CAP_MARGIN) 15
 set ::env(SLEW_MARGIN) 15
 global_route -start_incremental
+source [file join [file dirname [info script]] clock_trim.tcl]
 repair_design_helper
 repair_timing_helper
 detailed_placement

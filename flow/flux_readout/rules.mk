@@ -42,7 +42,7 @@ $(eval $(call digest,$(TOP)/cts/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_SDC
 $(eval $(call digest,$(TOP)/grt/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
 	$(addprefix $(TOP_FLOW)/,pre_global_route.tcl post_global_route.tcl modes.tcl wire_rc.tcl layout.sdc layout_scan_shift.sdc),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/route/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
-	$(addprefix $(TOP_FLOW)/,post_detail_route.tcl extraction.tcl modes.tcl layout.sdc layout_scan_shift.sdc) $(PARTITION_FLOW)/kit_vias.tcl,$(TOP_VERSIONS)))
+	$(addprefix $(TOP_FLOW)/,post_detail_route.tcl clock_trim.tcl clock_common.tcl extraction.tcl modes.tcl layout.sdc layout_scan_shift.sdc) $(PARTITION_FLOW)/kit_vias.tcl,$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/final/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_PARTITION_LEF) $(TOP_PARTITION_GDS) \
 	scripts/merge_gds.py $(addprefix $(TOP_FLOW)/,fill.py image.tcl),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/timing_inputs.sha,$(TOP_SDC) $(TOP_PARTITION_LIBS) \
