@@ -1967,12 +1967,17 @@ module flux_readout_tb;
 
     mbist_back_to_back();
     mbist_walk_cut();
+    mbist_walk_start();
     mbist_reset_cut();
   endtask
 
   // Start a second run from the pin as soon as the first one lets it
   localparam int CLEAR_WALK_CYCLES = 256;
   localparam int CLEAR_HOLD_CYCLES = 16;
+
+  // the lead that started the second run, and the cycles from a pin edge to the fall of mbist_done
+  int second_run_lead;
+  int pin_start_cycles;
 
   task automatic mbist_back_to_back();
     longint      first_fall, second_fall, rise, start;
@@ -2019,6 +2024,7 @@ module flux_readout_tb;
       return;
     end
     second_fall = done_fall_cycle;
+    second_run_lead = lead;
     note($sformatf("mbist: the pin %0d cycles ahead of mbist_done started a run, mbist_done high %0d cycles",
                    lead, second_fall - rise));
 
@@ -2068,6 +2074,7 @@ module flux_readout_tb;
 
   task automatic mbist_walk_cut();
     int          delivered, counted, made, remaining;
+    longint      pin_cycle;
     logic [31:0] value;
 
     note($sformatf("mbist: mbist_run in the slot of channel %0d of a walk that closes every record", WALK_CUT));
@@ -2090,13 +2097,16 @@ module flux_readout_tb;
 
     // One channel every 30 cycles from the word of channel 127. Start early in the slot,
     // so that a channel left with one lane closed would show in the count.
-    while (cycle < last_word_cycle[0] + 30 * WALK_CUT) @(posedge core_clk);
+    pin_cycle = last_word_cycle[0] + 30 * WALK_CUT;
+    while (cycle < pin_cycle) @(posedge core_clk);
     block_tuser_all();
     #1.7;
     mbist_run = 1'b1;
     model_mbist_start();
     wait_cycles(30);
     mbist_run = 1'b0;
+    if (done_fall_cycle < 0) fail("mbist: mbist_done did not fall within 30 cycles of mbist_run");
+    else pin_start_cycles = int'(done_fall_cycle - pin_cycle);
     wait_mbist_end("mbist_run in a walk");
     ready_mode = READY_HIGH;
     wait_cycles(300);
@@ -2130,6 +2140,106 @@ module flux_readout_tb;
     stream_start_all(1);
     wait_beat(0, 2, 400);
     finish_stream("mbist after a cut walk", 1000);
+  endtask
+
+  // MBIST as a walk starts, then a second run at the earliest edge
+  localparam int HOLD_OFF_PERIODS = 4;
+
+  task automatic mbist_walk_start();
+    longint aim, first_fall;
+    int     first_period, generated, delivered, expected;
+    bit     second;
+
+    note("mbist: mbist_done falls as the walks start, and a second run follows at once");
+    if (pin_start_cycles < 0 || second_run_lead == -100) begin
+      fail("bench: no pin latency or second-run lead was measured");
+      return;
+    end
+    wait_release_accept();
+    for (int p = 0; p < 4; p++) configure_partition(p, p + 1, -32768, 1'b0, 0, 1'b0);
+    setup_channels(0, 0, 0.0, 0.0);
+    drop_mode = 1'b0;
+    ready_mode = READY_HIGH;
+    for (int p = 0; p < 4; p++) last_word_period[p] = -1;
+    stream_start_all(1);
+
+    // Aim the fall of mbist_done at the cycle before partition 3 shows the word of channel 127
+    // of its next period. The streams run one cycle apart, so the four walks meet the start of
+    // the run in four successive cycles.
+    while (last_word_period[3] < 0) @(posedge core_clk);
+    first_period = last_word_period[3];
+    aim = last_word_cycle[3] + PERIOD_BEATS - 1;
+    while (cycle < aim - pin_start_cycles) @(posedge core_clk);
+    block_tuser_all();
+    #1.7;
+    mbist_run = 1'b1;
+    while (last_word_period[3] != first_period + 1) @(posedge core_clk);
+    wait_cycles(2);
+    model_mbist_start();
+    first_fall = done_fall_cycle;
+    if (first_fall != aim)
+      fail($sformatf("bench: mbist_done fell %0d cycles off its aim", first_fall - aim));
+    for (int p = 0; p < 4; p++) begin
+      longint lag;
+      string  side;
+      lag = last_word_cycle[p] - first_fall;
+      if (lag < 0) side = "before";
+      else side = "after";
+      note($sformatf("mbist: partition %0d showed the word of channel 127 %0d cycles %s the fall of mbist_done",
+                     p, lag < 0 ? -lag : lag, side));
+    end
+    wait_cycles(30);
+    mbist_run = 1'b0;
+
+    // the second run, from the lead that the back-to-back runs found
+    fork
+      begin
+        while (cycle < first_fall + reference_run_cycles - second_run_lead) @(posedge core_clk);
+        #1.7;
+        mbist_run = 1'b1;
+      end
+      wait_mbist_end("run at the walk start");
+    join
+    second = 1'b0;
+    repeat (16) begin
+      @(posedge core_clk);
+      if (done_fall_cycle >= 0 && !second) begin
+        second = 1'b1;
+        model_mbist_start();
+      end
+    end
+    mbist_run = 1'b0;
+    if (!second) begin
+      fail("mbist: the pin started no second run after the run at the walk start");
+      return;
+    end
+    wait_mbist_end("second run after the walk start");
+    drop_mode = 1'b0;
+
+    // The clear after the runs restarts every hold-off, and the cut walks count no sample.
+    // Every slope fires, so the first events close in the fifth period after the runs.
+    wait_release_accept();
+    for (int p = 0; p < 4; p++) begin
+      load_templates(p, 0, 0, 1);
+      configure_partition(p, p + 1, -32768, 1'b1, 0, 1'b0);
+    end
+    generated = events_generated;
+    delivered = events_delivered;
+    for (int p = 0; p < 4; p++) last_word_period[p] = -1;
+    stream_start_all(1);
+    while (last_word_period[3] < 0) @(posedge core_clk);
+    first_period = last_word_period[3];
+    while (last_word_period[3] != first_period + HOLD_OFF_PERIODS) @(posedge core_clk);
+    finish_stream("mbist after the walk start", 6000);
+    expected = 4 * 2 * CHANNELS;
+    note($sformatf("mbist: %0d events closed in the fifth period after the runs, %0d delivered",
+                   events_generated - generated, events_delivered - delivered));
+    if (events_generated - generated != expected)
+      fail($sformatf("bench: %0d events closed after the runs, expected %0d",
+                     events_generated - generated, expected));
+    if (events_delivered - delivered != expected)
+      fail($sformatf("mbist: %0d events delivered after the runs, expected %0d",
+                     events_delivered - delivered, expected));
   endtask
 
   // a core reset in the third March element leaves the backgrounds in every memory
@@ -2564,6 +2674,8 @@ module flux_readout_tb;
     done_fall_cycle = -1;
     run_cycles = -1;
     reference_run_cycles = 0;
+    second_run_lead = -100;
+    pin_start_cycles = -1;
     last_waits = 0;
     apb_edge_time = -1.0;
     last_ramp_cycle = -1000;
