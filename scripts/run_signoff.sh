@@ -26,13 +26,14 @@ step() {
   fi
 }
 
-# Run the sign-off command on one level; only SIGNOFF PASS passes
+# Run the sign-off command on one level with the release bars, under which
+# nothing may stay open; only SIGNOFF PASS passes
 # SIGNOFF_RECORD=1 adds the run to runs/signoff.csv.
 signoff_level() {
   local name=$1 config=$2
   local record=()
   [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-  step "$name" bash -c "signoff run $config ${record[*]} --out build/signoff/$name | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
+  step "$name" bash -c "signoff run $config --release ${record[*]} --out build/signoff/$name | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
 }
 
 # Rebuild both levels to GDS and the hand-off views
@@ -50,6 +51,9 @@ step route_results make check-route
 step layout_checks make check-layout
 step scan_shift make check-scan-shift
 step mbist_netlist make check-mbist-netlist
+step mbist_netlist_timed make check-mbist-netlist-timed
+step four_state_netlist make check-four-state-netlist
+step handoff_timing make check-model check-handoff-sdc
 step equivalence make equiv-partition equiv-top EQUIV_PARTITION_NETLIST=build/flux_partition/final/flux_partition.odb EQUIV_TOP_NETLIST=build/flux_readout/route/flux_readout.odb
 
 echo "failed steps: ${failures[*]:-none}"
