@@ -244,9 +244,18 @@ to the spine, runs along the spine 15 um above its south edge to the middle
 between the partitions' clock pins and branches there, equal in length, to
 a west and an east end under the pins. Each end drives the two partitions'
 clock pins through one ``sg13g2_buf_8`` placed midway between them, and the
-root of its half of the top's registers, below which the tree builder adds
-the register tree with at most 8 sinks a cell.
+root of its half of the top's registers. That root feeds two register
+trees, one for the spine's south strip and one for its north strip, below
+which the tree builder adds the cells with at most 8 sinks each. Beside a
+memory in the spine the strips part at the memory's middle, elsewhere at
+the spine's, and the north tree starts beyond the end of a memory that
+stands at the root. A tree that held registers on both sides of the capture
+memory was routed round the memory's ends, up to 700 um out of its way, and
+its registers came 0.3 ns late. Only the trees' roots carry the non-default
+rule of double width and spacing, which on every level made the router
+detour in the crowded spine.
 
+The earlier of each side's two strip trees is delayed to the later one.
 The top's registers are then delayed to the partitions' own latency, which
 their timing views give as the earliest and latest register behind the
 clock pin. Delay cells in front of each register root, or in front of the
@@ -256,11 +265,17 @@ that span. The clock gates, the clock mux and the memories are held off the
 tree while it is built and are then hung, each through one cell, on the
 tree net that gives the arrival it needs: the gates so that their registers
 meet the same mean, the mux so that the APB registers meet it at the fast
-corner in test mode, and each memory 0.3 ns ahead of its collar's
-registers. ``pclk`` comes down the north channel from its pin through one
+corner in test mode, and each memory 0.25 ns ahead of its collar's
+registers. Taps within 450 um are taken first, and a tap that comes early
+is padded with delay cells ahead of the hanging cell. After detailed
+routing, on the extracted wires, a clock gate whose registers come late
+against the register trees drops pad cells, and a memory behind that gate
+takes them back to keep its lead, because the estimates at the tree price
+a gate's chain of small cells over long wires too low. ``pclk`` comes down
+the north channel from its pin through one
 strong cell at each end to the mux, whose output gets its own tree.
 
-.. list-table:: Clock arrival on the extracted wires, slow corner (ns)
+.. list-table:: Clock arrival on the extracted wires, slow corner (ns), layout of commit 050374e
    :header-rows: 1
 
    * - Group
@@ -268,34 +283,35 @@ strong cell at each end to the mux, whose output gets its own tree.
      - Mean
      - Latest
    * - partition clock pins
-     - 2.55
-     - 2.71
-     - 2.88
+     - 2.62
+     - 2.78
+     - 2.95
    * - partitions' registers, by their views
-     - 3.25
-     - 3.69
-     - 4.14
+     - 3.39
+     - 3.85
+     - 4.31
    * - top's ``core_clk`` registers
-     - 3.49
-     - 3.78
-     - 4.19
+     - 3.64
+     - 3.94
+     - 4.22
    * - top's registers behind clock gates
-     - 3.61
-     - 3.92
-     - 4.23
+     - 3.62
+     - 3.91
+     - 4.21
    * - APB registers on ``core_clk`` in test mode
-     - 3.42
-     - 3.68
-     - 3.95
+     - 3.76
+     - 4.03
+     - 4.31
 
 Insertion from ``core_clk`` to any register, partitions included, is at
-most 4.23 ns at the slow corner against the 5.1 ns allowed. The skew over
-both levels is 0.55 ns on mean arrivals and 0.98 ns with the early and late
-derates in full, of which the partitions' own tree takes 0.55 ns. The
-capture memory stands 0.31 ns and the event FIFO 0.24 ns ahead of its
+most 4.31 ns at the slow corner against the 5.1 ns allowed. The skew over
+both levels is 0.58 ns on mean arrivals and 0.92 ns with the early and late
+derates in full, of which the partitions' own tree takes 0.58 ns. The
+capture memory stands 0.17 ns and the event FIFO 0.27 ns ahead of its
 collar. These figures come from the routed top with the partition's views
-(``build/flux_readout/route/clock.txt``); ``make check-flat-timing`` gives
-them over both netlists.
+(``build/flux_readout/route/clock.txt``). ``make check-flat-timing`` reads
+both netlists with their extracted wires and gives 4.375 ns of insertion
+and 0.575 ns of skew on late arrivals (``runs/2026-12-24-closure.rst``).
 
 Routing and fill
 ----------------

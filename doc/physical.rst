@@ -343,6 +343,14 @@ Before detailed routing, decap cells of at least 4 % of the standard-cell
 area are placed where the grid drops most, and after it the rows are filled
 with plain fill cells, since decap placed after routing breaks M1.b.
 
+A load ECO follows detailed routing. The routed wires are extracted and
+read at 1.12 times their capacitance, as sign-off reads the slow corner,
+and every driver above 90 % of its capacitance limit is sized up. Only the
+sized cells are legalised, and only their nets are routed again. Repair at
+global route keeps its margin on the estimated wires, but one scan net was
+routed 1,898 um long round a crowded region and ended 5 % over its limit at
+sign-off (``runs/2026-12-24-closure.rst``).
+
 Metal fill of Metal1 to TopMetal1 is added in the database. The GDS then
 gets the fill that the database does not hold: squares of 2 and 1 um on
 Metal1 to Metal3 in the gaps that the database's fill leaves, Activ fill in

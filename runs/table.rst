@@ -180,3 +180,51 @@ Runs
      - 3 tracks over on 2 edges, every one with free tracks
      - 0 router markers, 0 antenna faults, 0 markers in the stricter antenna reading
      - not recorded
+   * - partition with the load ECO on its routed wires (commit 7238f3e)
+     - final GDS, views, whole sign-off run
+     - +0.140 (router, slow, extracted), +0.223 sign-off
+     - 0.000
+     - +0.211 (router, slow), +0.058 sign-off (fast)
+     - not recorded
+     - 0 router markers, sign-off DRC clean; no load over its limit
+     - 830,030
+   * - top, root-only non-default rule on the tree (trial 1, ``runs/2026-12-24-closure.rst``)
+     - detailed route, flat timing
+     - +0.069 flat
+     - 0.000
+     - +0.135 flat (slow)
+     - not recorded
+     - not run
+     - not recorded
+   * - top, register trees by spine strip (trial 2)
+     - detailed route, flat timing
+     - +0.164 (router, slow, extracted), +0.069 flat
+     - 0.000
+     - +0.040 (router, fast), +0.211 flat (slow)
+     - not recorded
+     - not run
+     - not recorded
+   * - top, padded gate taps (trial 4)
+     - detailed route, flat timing
+     - +0.173 (router), +0.069 flat
+     - 0.000
+     - +0.035 (router, fast), +0.035 flat (fast)
+     - not recorded
+     - not run
+     - not recorded
+   * - top, gate trim after routing, first form (trial 5)
+     - detailed route, flat timing
+     - +0.069 flat
+     - 0.000
+     - +0.035 flat (fast)
+     - not recorded
+     - not run
+     - not recorded
+   * - top, gate trim with the memories' pads kept (trial 6, commit 050374e)
+     - detailed route, merged and filled GDS, flat timing
+     - +0.165 (router, slow, extracted), +0.069 flat
+     - 0.000
+     - +0.042 (router, fast), +0.042 flat (fast)
+     - 8 tracks over on 8 edges, every one with free tracks
+     - 0 router markers, 0 antenna faults
+     - not recorded
