@@ -3,30 +3,32 @@ flux_partition,bench_flux_latency_cycles,30
 flux_partition,bench_records_open_from_ns,170846
 flux_partition,bench_records_open_to_ns,199557
 flux_partition,bench_samples_per_cycle,2
-flux_partition,cell_area_um2,830015
+flux_partition,cell_area_um2,830028
 flux_partition,core_area_um2,2.09004e+06
 flux_partition,die_area_um2,2.15469e+06
 flux_partition,excepted_endpoints,0
 flux_partition,exceptions,7
-flux_partition,hold_slack_ns,0.05762
+flux_partition,hold_slack_ns,0.057906
 flux_partition,period_ns,6.666
-flux_partition,power_mw,118.451
-flux_partition,setup_slack_ns,0.225281
+flux_partition,power_mw,118.441
+flux_partition,setup_slack_ns,0.222608
 flux_partition,synth_cells,44764
 flux_partition,timed_endpoints,50726
-flux_partition,wire_length_um,2.35092e+06
+flux_partition,wire_length_um,2.3426e+06
 flux_readout,bench_flux_latency_cycles,30
+flux_readout,bench_records_open_from_ns,170846
+flux_readout,bench_records_open_to_ns,199557
 flux_readout,bench_samples_per_cycle,2
-flux_readout,cell_area_um2,251632
-flux_readout,core_area_um2,1.09552e+07
-flux_readout,die_area_um2,1.10993e+07
-flux_readout,excepted_endpoints,452
+flux_readout,cell_area_um2,251334
+flux_readout,core_area_um2,1.01697e+07
+flux_readout,die_area_um2,1.0283e+07
+flux_readout,excepted_endpoints,440
 flux_readout,exceptions,12
-flux_readout,hold_slack_ns,0.071753
+flux_readout,hold_slack_ns,0.054837
 flux_readout,max_delays_ns,11.666
 flux_readout,period_ns,6.666
-flux_readout,power_mw,479.478
-flux_readout,setup_slack_ns,0.30477
-flux_readout,synth_cells,8126
-flux_readout,timed_endpoints,23367
-flux_readout,wire_length_um,2.22269e+06
+flux_readout,power_mw,497.994
+flux_readout,setup_slack_ns,0.26109
+flux_readout,synth_cells,8094
+flux_readout,timed_endpoints,23365
+flux_readout,wire_length_um,2.19412e+06

@@ -26,14 +26,16 @@ step() {
   fi
 }
 
-# Run the sign-off command on one level with the release bars, under which
-# nothing may stay open; only SIGNOFF PASS passes
-# SIGNOFF_RECORD=1 adds the run to runs/signoff.csv.
+# Run the sign-off command on one level; only SIGNOFF PASS passes
+# A release run applies the release bars, under which nothing may stay open,
+# and compares its figures with runs/signoff.csv. SIGNOFF_RECORD=1 writes
+# this run's figures to that file instead, without the release bars, since
+# the command takes the two apart.
 signoff_level() {
   local name=$1 config=$2
-  local record=()
-  [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-  step "$name" bash -c "signoff run $config --release ${record[*]} --out build/signoff/$name | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
+  local mode=--release
+  [ "${SIGNOFF_RECORD:-0}" = 1 ] && mode=--record
+  step "$name" bash -c "signoff run $config $mode --out build/signoff/$name | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
 }
 
 # Rebuild both levels to GDS and the hand-off views
