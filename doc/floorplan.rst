@@ -43,21 +43,21 @@ the limit of 40 um allows.
    * - halo ``h_x``, ``h_y``
      - 20.16 um, 22.68 um
    * - channel ``c``
-     - 39.36 um, x = 1840.80 to 1880.16 (40 um at most)
+     - 39.84 um, x = 1840.80 to 1880.64 (40 um at most)
    * - spine ``s``
      - 321.30 um, y = 1220.94 to 1542.24
    * - core
-     - (5.28, 11.34) to (3715.68, 2751.84), 3710.40 x 2740.50 um
+     - (5.28, 11.34) to (3716.16, 2751.84), 3710.88 x 2740.50 um
    * - die
-     - 3720.96 x 2763.18 um (10,281,682 um2), 1.35 : 1
+     - 3721.44 x 2763.18 um (10,283,009 um2), 1.347 : 1
    * - ``u_partition_0``, ``u_partition_1``
-     - (25.44, 34.02) and (1880.16, 34.02), R0
+     - (25.44, 34.02) and (1880.64, 34.02), R0
    * - ``u_partition_2``, ``u_partition_3``
-     - (25.44, 1542.24) and (1880.16, 1542.24), MX
+     - (25.44, 1542.24) and (1880.64, 1542.24), MX
    * - capture memory
      - (894.72, 1319.22), MX
    * - event FIFO
-     - (2910.72, 1402.38), R0
+     - (2911.20, 1402.38), R0
 
 Positions are lower-left corners in um. With an abstract whose width or
 height is not a whole number of sites or rows, the placed channel and spine
@@ -205,11 +205,11 @@ side of the second band's strap.
      - North edge
      - South edge
    * - VDD
-     - 620.16, 1860.48, 3100.80
-     - 1240.32, 2480.64
+     - 620.24, 1860.72, 3101.20
+     - 1240.48, 2480.96
    * - VSS
-     - 1240.32, 2480.64
-     - 620.16, 1860.48, 3100.80
+     - 1240.48, 2480.96
+     - 620.24, 1860.72, 3101.20
 
 For a static drop analysis you give these points as the power sources, 5 um
 inside the die edge (y = 2758.18 and 5.00), on TopMetal2. The tap pins are

@@ -1,24 +1,64 @@
-Integration notes
-=================
+Integrating flux_readout
+========================
 
-``flux_readout`` is delivered as a hard macro with its GDS, LEF abstract,
-Liberty timing views at the slow, typical and fast corners, its netlist and
-SPEF, and the SDC of each mode. ``make handoff`` builds them under
-``build/handoff/``. This page tells you what the SoC top level must provide
-around the macro.
+``flux_readout`` is the flux-ramp demodulator and pulse fitter of a
+1,024-pixel readout, built in IHP SG13G2 for a 150 MHz core clock. You
+receive it as a hard macro of 3721.44 x 2763.18 um whose top level holds
+four copies of the hardened partition ``flux_partition`` around a spine.
+This guide tells you what the SoC must provide around the macro and how you
+bring it up. The function, the ports and the registers are specified in the
+Flux-ramp demodulator specification and in the Interface of flux_readout.
 
-Layout views
-------------
+Unless a table names another source, the figures come from the layout of
+commit ``050374e``, the current layout, and from the views that
+``make handoff`` wrote from it under ``build/handoff/``.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views below. ``MANIFEST`` lists every view
+with its SHA-256 sum, and the logs of the sessions that wrote the views
+stand beside them.
+
+.. list-table:: Views under ``build/handoff/``
+   :header-rows: 1
+
+   * - File
+     - Corners
+     - Content
+   * - ``flux_readout.gds``
+     - none
+     - merged and filled layout, partitions and memories included
+   * - ``flux_readout.lef``
+     - none
+     - abstract with pins, supply taps, antenna data and obstructions
+   * - ``flux_readout.v``
+     - none
+     - netlist of the top, with ``flux_partition`` as a cell
+   * - ``flux_readout_CORNER.lib``
+     - slow, typ, fast
+     - Liberty timing view of the macro
+   * - ``flux_readout_CORNER.spef``
+     - slow, typ, fast
+     - extracted wires of the top
+   * - ``constraints/flux_readout_MODE_CORNER.sdc``
+     - slow, typ, fast, in each of ``func``, ``mbist`` and ``scan_shift``
+     - stand-alone constraints of the routed macro
+   * - ``flux_partition/flux_partition.gds``, ``.lef``, ``.def``, ``.v``
+     - none
+     - the partition's layout, abstract, final DEF and netlist
+   * - ``flux_partition/flux_partition_CORNER.lib`` and ``.spef``
+     - slow, typ, fast
+     - the partition's timing views and wires, which the top's netlist
+       needs when you time it with its SPEF
 
 The GDS holds every cell once. Each kit cell, a memory's inner cells
 included, is the kit's own definition, and ``make check-gds-cells`` holds
-both levels' GDS to the kit's files shape by shape. The LEF abstract
-obstructs every metal from Metal1 to TopMetal2 over the whole die, so you
-reach the pins from outside the edge and route nothing over the macro. Its
-pins lie on the layers and at the places of the GDS pins, and each supply
-rail has its five TopMetal2 taps, which ``make check-handoff-lef`` compares
-with the final DEF and GDS. ``make handoff`` runs both checks before it
-collects the views.
+both levels' GDS to the kit's files shape by shape. The pins of the LEF
+abstract lie on the layers and at the places of the GDS pins, and each
+supply rail has its five TopMetal2 taps, which ``make check-handoff-lef``
+compares with the final DEF and GDS. ``make handoff`` runs both checks
+before it collects the views.
 
 Placement and pins
 ------------------
@@ -27,9 +67,261 @@ The channelizer abuts the west edge, where ``sample_*`` and ``flux_*`` sit
 within and beside the spine's span. ``core_clk`` enters at the southwest
 corner, beside the ADC's clock generator, with ``core_rst_n`` next to it on
 the west edge. Events leave on the east edge at the end of the spine. APB,
-``ramp_start`` and the test pins are on the north edge, next to the plain
-channel between the north partitions. The floorplan document gives the die
-size and the pin coordinates.
+``ramp_start``, the test pins and the MBIST pins are on the north edge,
+over the plain channel between the north partitions.
+
+The macro has 620 pins, 618 signal pins and the two supply nets. Every
+signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the die
+from its edge. Coordinates below are pin centres in um from the die's
+lower-left corner, as the final DEF gives them
+(``build/flux_readout/final/flux_readout.def``). Within each row of the
+tables the pins follow in the order listed, the lowest bit first, one pin
+every pitch, and they alternate between the edge's two layers, beginning
+with the layer given. On the west edge, for example, the even bits of
+``sample_tdata`` are on Metal3 and the odd bits on Metal5.
+
+.. list-table:: West edge, x = 0.36 um, pitch 0.84 um (final DEF)
+   :header-rows: 1
+
+   * - Ports, in order
+     - Pins
+     - First layer
+     - First y
+     - Last y
+   * - ``core_clk``
+     - 1
+     - Metal5
+     - 20.16
+     -
+   * - ``core_rst_n``
+     - 1
+     - Metal3
+     - 26.04
+     -
+   * - ``flux_tdata[31:0]``, ``flux_tuser[6:0]``, ``flux_tvalid[0]``
+     - 40
+     - Metal3
+     - 1202.04
+     - 1234.80
+   * - ``flux_tdata[63:32]``, ``flux_tuser[13:7]``, ``flux_tvalid[1]``
+     - 40
+     - Metal3
+     - 1235.64
+     - 1268.40
+   * - ``sample_tdata[63:0]``, ``sample_tuser[0]``, ``sample_tvalid[0]``
+     - 66
+     - Metal3
+     - 1271.34
+     - 1325.94
+   * - ``sample_tdata[127:64]``, ``sample_tuser[1]``, ``sample_tvalid[1]``
+     - 66
+     - Metal3
+     - 1326.78
+     - 1381.38
+   * - ``sample_tdata[191:128]``, ``sample_tuser[2]``, ``sample_tvalid[2]``
+     - 66
+     - Metal3
+     - 1382.22
+     - 1436.82
+   * - ``sample_tdata[255:192]``, ``sample_tuser[3]``, ``sample_tvalid[3]``
+     - 66
+     - Metal3
+     - 1437.66
+     - 1492.26
+   * - ``flux_tdata[95:64]``, ``flux_tuser[20:14]``, ``flux_tvalid[2]``
+     - 40
+     - Metal3
+     - 1494.78
+     - 1527.54
+   * - ``flux_tdata[127:96]``, ``flux_tuser[27:21]``, ``flux_tvalid[3]``
+     - 40
+     - Metal3
+     - 1528.38
+     - 1561.14
+
+Partition p owns the rows that carry its bits, so the flux words of
+partitions 0 and 1 leave below the sample pins and those of partitions 2
+and 3 above them.
+
+.. list-table:: East edge, x = 3721.08 um, pitch 0.84 um (final DEF)
+   :header-rows: 1
+
+   * - Ports, in order
+     - Pins
+     - First layer
+     - First y
+     - Last y
+   * - ``event_tready``, ``event_tvalid``, ``event_tlast``,
+       ``event_tdata[63:0]``
+     - 67
+     - Metal3
+     - 1354.08
+     - 1409.52
+
+.. list-table:: North edge, y = 2762.82 um, pitch 0.96 um (final DEF)
+   :header-rows: 1
+
+   * - Ports, in order
+     - Pins
+     - First layer
+     - First x
+     - Last x
+   * - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 5
+     - Metal2
+     - 1801.44
+     - 1805.28
+   * - ``apb_paddr[15:0]``
+     - 16
+     - Metal4
+     - 1806.24
+     - 1820.64
+   * - ``apb_pwdata[31:0]``
+     - 32
+     - Metal4
+     - 1821.60
+     - 1851.36
+   * - ``apb_prdata[31:0]``
+     - 32
+     - Metal4
+     - 1852.32
+     - 1882.08
+   * - ``apb_pready``, ``apb_pslverr``, ``ramp_start``, ``test_mode``,
+       ``scan_en``
+     - 5
+     - Metal4
+     - 1883.04
+     - 1886.88
+   * - ``scan_in[15:0]``
+     - 16
+     - Metal2
+     - 1887.84
+     - 1902.24
+   * - ``scan_out[15:0]``
+     - 16
+     - Metal2
+     - 1903.20
+     - 1917.60
+   * - ``mbist_run``, ``mbist_done``, ``mbist_fail``
+     - 3
+     - Metal2
+     - 1918.56
+     - 1920.48
+
+The south edge has no signal pins. The supply taps are given under Supply.
+
+Keep-outs
+---------
+
+The LEF abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5,
+TopMetal1 and TopMetal2 over the whole die, from (0, 0) to
+(3721.44, 2763.18). You therefore place nothing and route nothing over the
+macro, on any layer, and you reach each signal pin from outside the edge on
+the pin's own layer. TopMetal2 inside the die carries the macro's own
+supply straps, which run east and west.
+
+The GDS is complete with its fill. Metal1 to Metal5 and active fill stand
+in the top cell, and the partitions bring their own TopMetal1 and TopMetal2
+fill, so your fill step must leave the die alone.
+
+Each supply tap is the end of a TopMetal2 stub 28 um wide that runs from the
+die edge into the macro, centred on the tap's pin, although the pin in the
+LEF is only 10 um square. Land your ring's connection on the pin and keep
+TopMetal2 of the other net, and your TopMetal2 fill, the kit's spacing away
+from the whole 28 um of the stub where it meets the edge.
+
+Supply
+------
+
+The macro has one core supply (``VDD``, ``VSS``). Connect each rail at its
+five TopMetal2 taps where the SoC's rings cross the north and south edges.
+``VDD`` has three on the north edge and two on the south, ``VSS`` two on the
+north and three on the south, alternating at sixths of the die width. The
+tap pins are the macro's only supply pins.
+
+The currents below are those of the top's own static drop analysis at the
+peak workload's power, which is the span of the bench's ``workload`` run in
+which every record of every partition is open (run record Peak power: the
+span in which every record is open). The analysis feeds each rail at these
+taps as ideal sources. Each tap's current is the sum of the analysis's
+branch currents into the tap's pin. The drop analysis ran in
+``make check-flat-ir`` on the current layout.
+
+.. list-table:: Supply taps, 10 x 10 um pins on TopMetal2 (positions from the final DEF, currents from ``make check-flat-ir`` in ``build/checks/flat_ir/top/ir/``)
+   :header-rows: 1
+
+   * - Net
+     - Edge
+     - Pin centre (um)
+     - Current (mA)
+   * - ``VDD``
+     - north
+     - (620.24, 2758.18)
+     - 78.6
+   * - ``VDD``
+     - south
+     - (1240.48, 5.00)
+     - 98.2
+   * - ``VDD``
+     - north
+     - (1860.72, 2758.18)
+     - 66.1
+   * - ``VDD``
+     - south
+     - (2480.96, 5.00)
+     - 98.3
+   * - ``VDD``
+     - north
+     - (3101.20, 2758.18)
+     - 73.9
+   * - ``VSS``
+     - south
+     - (620.24, 5.00)
+     - 77.3
+   * - ``VSS``
+     - north
+     - (1240.48, 2758.18)
+     - 88.5
+   * - ``VSS``
+     - south
+     - (1860.72, 5.00)
+     - 67.0
+   * - ``VSS``
+     - north
+     - (2480.96, 2758.18)
+     - 110.4
+   * - ``VSS``
+     - south
+     - (3101.20, 5.00)
+     - 71.9
+
+Each rail carries 415 mA in all, which is 498 mW at 1.20 V (four
+partitions of 118.44 mW and a spine of 24.23 mW). The drop inside the
+macro is measured from the taps, so your rings' own drop adds to it.
+
+.. list-table:: Static drop from the taps at the peak workload's power (``make check-flat-ir``)
+   :header-rows: 1
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+   * - top's analysis, worst
+     - 9.81 mV (0.82 %)
+     - 9.84 mV (0.82 %)
+   * - top's analysis, average
+     - 7.84 mV
+     - 8.60 mV
+   * - top, partition and the partitions' TopMetal1 leg added
+     - 17.29 mV (1.44 %)
+     - 14.73 mV (1.23 %)
+   * - the same at 1.25 times the power
+     - 21.61 mV (1.80 %)
+     - 18.41 mV (1.53 %)
+
+The added figure is an upper bound, because the worst points of its three
+parts do not coincide (Layout checks across both levels, section Flat
+static drop). The macro's own limits are 1.6 % at the workload's power and
+2 % at 1.25 times it.
 
 Clocks
 ------
@@ -42,33 +334,257 @@ Clocks
      - Notes
    * - ``core_clk``
      - 6.666 ns (150 MHz), 40 ns in scan shift
-     - insertion delay from the pin at most 5.1 ns, skew within 0.7 ns
+     - limits of insertion delay 5.1 ns and of skew 0.7 ns at the slow
+       corner
    * - ``pclk``
      - 20 ns (50 MHz)
-     - asynchronous to ``core_clk``; unused in ``test_mode``
+     - asynchronous to ``core_clk``, unused in ``test_mode``
+
+Insertion delay
+~~~~~~~~~~~~~~~
 
 The channelizer's clock tree is matched to this macro's insertion delay,
-so every port budget counts from the mean clock arrival at the port
-registers.
+so that both ends of each west-edge port see the same clock. Three readings
+are given. Flat timing reads both netlists with their extracted wires and
+takes the late arrival of ``core_clk``, with the 5 % late derate, at every
+flop and memory clock pin. It reports these figures at the slow corner
+only.
+
+.. list-table:: ``core_clk`` late arrival at every clock pin, ``func``, slow corner (ns), ``make check-flat-timing`` (``build/checks/flat_timing/timing.func.slow.txt``)
+   :header-rows: 1
+
+   * - Clock pins
+     - Count
+     - Earliest
+     - Mean
+     - Latest
+   * - partition flops
+     - 23,916
+     - 4.214
+     - 4.287
+     - 4.375
+   * - partition memories
+     - 48
+     - 3.800
+     - 3.971
+     - 4.082
+   * - top flops
+     - 2,072
+     - 4.163
+     - 4.193
+     - 4.221
+   * - top memories
+     - 2
+     - 3.888
+     - 3.924
+     - 3.960
+   * - all
+     - 26,038
+     - 3.800
+     - 4.279
+     - 4.375
+
+The insertion delay is therefore 4.375 ns and the skew 0.575 ns at the slow
+corner. The memories are clocked about 0.3 ns ahead of their read
+registers on purpose, so they set the earliest arrival. The fast corner's
+flat run reports slack alone.
+
+The clock report of the routed top gives both corners. It reads the
+partitions through their timing views. For each group, the minimum is the
+earliest arrival with the 5 % early derate, the maximum is the latest
+arrival with the 5 % late derate, and the mean is the mean of early and
+late arrival, which is the arrival without derates.
+
+.. list-table:: Clock arrival by group (ns), clock report of the routed top (``build/flux_readout/route/clock.txt``, written by ``make route-top``)
+   :header-rows: 1
+
+   * - Group
+     - Count
+     - Slow min
+     - Slow mean
+     - Slow max
+     - Fast min
+     - Fast mean
+     - Fast max
+   * - partition clock pins
+     - 4
+     - 2.620
+     - 2.784
+     - 2.948
+     - 1.176
+     - 1.257
+     - 1.338
+   * - partitions' registers, by their views
+     - 4
+     - 3.392
+     - 3.850
+     - 4.308
+     - 1.515
+     - 1.728
+     - 1.940
+   * - top's ``core_clk`` registers
+     - 1,839
+     - 3.640
+     - 3.936
+     - 4.221
+     - 1.623
+     - 1.760
+     - 1.907
+   * - top's registers behind clock gates
+     - 233
+     - 3.619
+     - 3.912
+     - 4.205
+     - 1.541
+     - 1.681
+     - 1.828
+   * - top's ``pclk`` registers
+     - 172
+     - 0.839
+     - 0.940
+     - 1.055
+     - 0.381
+     - 0.430
+     - 0.481
+   * - APB registers on ``core_clk`` in test mode
+     - 172
+     - 3.757
+     - 4.028
+     - 4.314
+     - 1.633
+     - 1.761
+     - 1.890
+
+In this reading the insertion to any register is at most 4.308 ns at the
+slow corner and 1.940 ns at the fast one. The skew over both levels is
+0.916 ns and 0.426 ns with the derates in full, and 0.580 ns and 0.262 ns
+on mean arrivals.
+
+The Liberty views carry the insertion delay that your timer uses as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk``,
+as tables over the input transition. For the typical corner these and the
+reference arrivals under Port budgets are the only clock figures.
+
+.. list-table:: Clock tree path of ``core_clk`` in the Liberty views, rising edge (ns), ``build/handoff/flux_readout_CORNER.lib``
+   :header-rows: 1
+
+   * - Corner
+     - Min at 0 ns transition
+     - Max at 0 ns transition
+     - Min at 0.174 ns transition
+     - Max at 0.174 ns transition
+   * - slow
+     - 3.447
+     - 4.082
+     - 3.538
+     - 4.173
+   * - typ
+     - 2.213
+     - 2.628
+     - 2.287
+     - 2.702
+   * - fast
+     - 1.550
+     - 1.849
+     - 1.607
+     - 1.905
 
 Port budgets
 ------------
 
-.. list-table::
+Every input and output is registered at its pin, and every port budget
+counts from the mean clock arrival at the port registers. To match the
+channelizer's tree, aim its launch and capture registers at that mean. A
+budget is then the delay of your register, wire and pin, counted as with
+ideal clocks. The stand-alone constraints read the arrival at the register
+nearest the mean, and their headers name the register and its early and
+late arrival at each corner.
+
+.. list-table:: Reference registers of the stand-alone constraints (ns), headers of ``build/handoff/constraints/flux_readout_MODE_CORNER.sdc``
+   :header-rows: 1
+
+   * - Modes
+     - Corner
+     - ``core_clk`` early, late
+     - ``core_clk`` mean
+     - ``pclk`` early, late
+     - ``pclk`` mean
+   * - ``func``, ``mbist``
+     - slow
+     - 3.677, 4.189
+     - 3.933
+     - 0.844, 1.036
+     - 0.940
+   * - ``func``, ``mbist``
+     - typ
+     - 2.349, 2.685
+     - 2.517
+     - 0.552, 0.682
+     - 0.617
+   * - ``func``, ``mbist``
+     - fast
+     - 1.629, 1.874
+     - 1.751
+     - 0.384, 0.476
+     - 0.430
+   * - ``scan_shift``
+     - slow
+     - 3.685, 4.195
+     - 3.940
+     - not a clock
+     -
+   * - ``scan_shift``
+     - typ
+     - 2.351, 2.688
+     - 2.520
+     - not a clock
+     -
+   * - ``scan_shift``
+     - fast
+     - 1.629, 1.875
+     - 1.752
+     - not a clock
+     -
+
+The ``core_clk`` registers are ``u_event_merge.period_base[42]`` (slow),
+``u_event_fifo.u_memory.u_collar.rdata[63]`` (typ) and
+``u_event_merge.period_base[145]`` (fast) in ``func`` and ``mbist``.
+
+.. list-table:: Port budgets (input or output delay from the mean arrival)
    :header-rows: 1
 
    * - Ports
-     - Budget
+     - ``func`` and ``mbist``
+     - ``scan_shift``
    * - ``sample_*``
-     - input delay 2.7 ns
+     - input 2.7 ns
+     - input 2.7 ns
    * - ``ramp_start``
-     - input delay 3.0 ns
+     - input 3.0 ns
+     - input 3.0 ns
    * - ``flux_*``, ``event_*``
      - 3.3 ns both ways
+     - 3.3 ns both ways
+   * - ``mbist_done``, ``mbist_fail``
+     - output 3.3 ns
+     - output 3.3 ns
    * - ``apb_*``
      - 11 ns both ways, on ``pclk``
+     - 11 ns both ways, on ``core_clk``
+   * - ``scan_in``, ``scan_out``
+     - 3.3 ns both ways
+     - 10 ns both ways
+   * - ``core_rst_n``, ``presetn``, ``mbist_run``
+     - at most 5.0 ns from the pin, clock latency ignored
+     - input 10 ns
+   * - ``test_mode``, ``scan_en``
+     - static, both 0
+     - static, both 1
 
-Every input and output is registered at its pin.
+Every minimum input and output delay is 0. The budgets of ``scan_shift``
+for the test pins are a quarter of the shift period, within which the
+tester drives the scan inputs, both resets and ``mbist_run``, and strobes
+the scan outputs.
 
 Timing views and corners
 ------------------------
@@ -80,29 +596,21 @@ corner's delays. The partition's views in ``flux_partition/`` are written
 the same way from the partition's final layout, and the top's view is
 written with them.
 
-.. list-table::
+.. list-table:: Corners of the views
    :header-rows: 1
 
    * - Corner
      - Kit libraries
      - Capacitance
-     - ``core_clk`` at the reference register, early and late
-     - ``pclk`` at the reference register, early and late
    * - ``slow``
      - ``slow_1p08V_125C``
      - 1.12 times extracted
-     - 3.624 ns, 4.173 ns
-     - 2.398 ns, 2.875 ns
    * - ``typ``
      - ``typ_1p20V_25C``
      - as extracted
-     - 2.313 ns, 2.672 ns
-     - 1.531 ns, 1.855 ns
    * - ``fast``
      - ``fast_1p32V_m40C``, memories ``fast_1p32V_m55C``
      - 0.88 times extracted
-     - 1.604 ns, 1.869 ns
-     - 1.049 ns, 1.284 ns
 
 The wires of both levels are extracted once from the final layouts with
 the kit's rules and the kit's resistance of each via cut (22 ohm for
@@ -120,26 +628,42 @@ source latency at 0. You add your own drivers, source latency and
 budgets. The views are checked against flat timing of the final
 netlists at every port and corner by ``make check-model``, which fails
 when a view is optimistic by more than the clock uncertainty (0.2 ns for
-setup, 0.05 ns for hold).
+setup, 0.05 ns for hold). Each input then takes a 0.1 ns transition.
+
+.. list-table:: Worst optimism of the views over the ports, view slack less flat slack (ns), ``make check-model``
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Hold with an ``sg13g2_buf_4`` on every input
+   * - slow
+     - +0.013
+     - +0.034
+     - +0.099
+   * - typ
+     - +0.013
+     - +0.020
+     - +0.072
+   * - fast
+     - +0.013
+     - +0.010
+     - +0.045
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``constraints/flux_readout_MODE_CORNER.sdc`` time the routed macro alone,
 with its netlist, that corner's SPEF and Liberty views and nothing else.
-They hold plain SDC commands only. The port budgets count from the mean
-clock arrival at the registers. In these files that arrival is read at the
-register nearest the mean, as in the table above, and added to each input
-delay (the late arrival for ``-max``, the early one for ``-min``). It is
-taken from each output delay (the early arrival for ``-max``, the late one
-for ``-min``). Inputs are therefore timed exactly as the router reads the
-project's own constraints, and outputs up to 0.55 ns tighter at the slow corner, because
+They hold plain SDC commands only. The reference arrival of the table
+under Port budgets is added to each input delay (the late arrival for
+``-max``, the early one for ``-min``). It is taken from each output delay
+(the early arrival for ``-max``, the late one for ``-min``). Inputs are
+therefore timed exactly as the router reads the project's own
+constraints, and outputs up to 0.49 ns tighter at the slow corner, because
 your capture register does not share the macro's clock tree. Where a
 crossing bound ignores clock latency and reaches a port, that port gets a
-bound of its own that is shifted by the same arrival. The arrivals in the
-table above are those of ``func`` and ``mbist``. In ``scan_shift``, where
-``pclk`` is not a clock, the reference register is found the same way, and
-each file's header names its register and arrivals. You can read the
+bound of its own that is shifted by the same arrival. You can read the
 files in OpenSTA, for example::
 
     read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
@@ -157,16 +681,32 @@ port's slack. ``make check-handoff-sdc-bad`` and ``make check-model-bad``
 feed the two checks a bad input (the project's own constraints, and the
 fast view at the slow corner), and must fail.
 
+.. list-table:: Worst slack of the routed macro under its stand-alone constraints (ns), ``make check-handoff-sdc``
+   :header-rows: 1
+
+   * - Mode
+     - Slow setup, hold
+     - Typical setup, hold
+     - Fast setup, hold
+   * - ``func``, ``mbist``
+     - +0.168, +0.158
+     - +1.357, +0.083
+     - +1.992, +0.042
+   * - ``scan_shift``
+     - +20.00, +0.158
+     - +23.64, +0.083
+     - +25.65, +0.042
+
 Using the views
 ~~~~~~~~~~~~~~~
 
 The pin capacitance of an input in the views holds all of its wire, up to
-0.40 pF on ``scan_in``, whose wires run to a partition. Your timer computes
-its driver's delay on that capacitance as one load, where the macro's own
-timing sees the wire's resistance. With an ``sg13g2_buf_4`` on every input,
-the views read input hold up to 0.105 ns more optimistic than flat timing
-at the slow corner and up to 0.048 ns at the fast corner, so keep that
-margin on input hold.
+0.39 pF on ``scan_in`` at the slow corner, whose wires run to a partition.
+Your timer computes its driver's delay on that capacitance as one load,
+where the macro's own timing sees the wire's resistance. With an
+``sg13g2_buf_4`` on every input, the views read input hold up to 0.099 ns
+more optimistic than flat timing at the slow corner (on ``scan_in[7]``) and
+up to 0.045 ns at the fast corner, so keep 0.1 ns of margin on input hold.
 
 ``core_rst_n``, ``presetn`` and ``mbist_run`` are bounded by a maximum
 delay that ignores clock latency. The views hold them as setup arcs to
@@ -174,20 +714,164 @@ delay that ignores clock latency. The views hold them as setup arcs to
 bound cannot be read through the views. Time these pins against the arcs
 of the views instead.
 
-Supply
-------
+Resets and first access
+-----------------------
 
-The macro has one core supply (``VDD``, ``VSS``). TopMetal2 carries power
-only, in straps that run east and west. Connect each rail at its five
-TopMetal2 taps where the SoC's rings cross the north and south edges:
-``VDD`` has three on the north edge and two on the south, ``VSS`` two on
-the north and three on the south, alternating at sixths of the die width.
+``core_rst_n`` and ``presetn`` are active low. They are asserted
+asynchronously and released through two-flop synchronizers on their own
+clock. Both clocks must run during reset. Either reset can be asserted
+alone.
 
-Resets and modes
-----------------
+.. list-table:: Resets (Flux-ramp demodulator specification, section Resets)
+   :header-rows: 1
 
-Hold ``core_rst_n`` and ``presetn`` low for at least 100 ns. Either can be
-asserted alone, with the effects that the specification lists. In
-``test_mode`` the ``pclk`` domain runs from ``core_clk``, so scan shift
-runs on the core pin at 25 MHz with ``scan_en`` high. MBIST runs at
-150 MHz on ``core_clk`` and is started by a rising edge of ``mbist_run``.
+   * - Reset
+     - Minimum low time
+     - While it is low
+     - After its release
+   * - ``core_rst_n``
+     - 100 ns, with ``core_clk`` running
+     - Every core-domain register is at its reset value, queued events and
+       open records are lost, ``flux_tvalid`` and ``event_tvalid`` are
+       low and samples are ignored. The APB side answers every access to a
+       core address at once with ``apb_pslverr`` high and read data 0.
+     - The clear walk runs for 256 cycles, and ``STATUS`` bit 3 reads 1
+       until it ends. The stream starts at the next ``sample_tuser``.
+   * - ``presetn``
+     - 100 ns, with ``pclk`` running
+     - ``SCRATCH`` is at 0 and a waiting transfer is abandoned. The core
+       domain runs on and keeps its registers, and a write that the core
+       side has already performed stays done.
+     - The APB side raises no request to the core until its synchronized
+       acknowledge is low, so a stale access never completes.
+
+The 100 ns cover three cycles of ``pclk``, three of ``core_clk`` and the
+synchronizers that see the reset. The APB side sees the core reset through
+a synchronizer of ``core_rst_n``, so an access to a core address keeps
+being answered with an error until that synchronizer has passed the
+release. ``ID`` and ``SCRATCH`` live in the ``pclk`` domain.
+
+After both resets, poll ``STATUS`` until it reads 0 before you start MBIST
+or rely on the trigger. The MBIST netlist bench does this after a reset of
+200 ns (Tests, section MBIST). ``ramp_start`` counts once if it is already
+high when the core reset ends, and a level of ``mbist_run`` that is high
+through the reset is not an edge.
+
+Scan
+----
+
+In ``test_mode`` a clock mux feeds the ``pclk`` domain from ``core_clk``
+and the reset synchronizers are bypassed, so scan shift runs on the core
+pin at 25 MHz. Every flop is a scan flop. There are 16 chains from
+``scan_in[k]`` to ``scan_out[k]``. Chain k first runs through chain
+k mod 4 of partition k / 4 and then through 140 or 141 of the top's 2,244
+flops.
+
+.. list-table:: Scan chains, from the scan order of the current layout's placement (``build/flux_partition/place/scan_chains.txt``, ``build/flux_readout/place/scan_chains.txt``)
+   :header-rows: 1
+
+   * - Chains
+     - Partition chain
+     - Top flops
+     - Length
+   * - 0, 4, 8, 12
+     - chain 0, 1,468 flops
+     - 140
+     - 1,608
+   * - 1, 2, 3, 5, 6, 7, 10, 14
+     - chain 1, 2 or 3, 1,469 flops
+     - 140
+     - 1,609
+   * - 9, 11, 13, 15
+     - chain 1 or 3, 1,469 flops
+     - 141
+     - 1,610
+
+These lengths are also the ones that the scan shift run measures on the
+final netlists (Tests, section Scan shift).
+
+To shift the chains:
+
+1. Hold ``test_mode`` and ``scan_en`` high, and ``core_rst_n`` and
+   ``presetn`` high. Because the reset synchronizers are bypassed in test
+   mode, a low reset acts on the flops at once.
+2. Clock ``core_clk`` at 40 ns. ``pclk`` is not used and can stay low.
+3. Change ``scan_in`` at the falling edge of ``core_clk`` and sample
+   ``scan_out`` just before the falling edge. A chain of length L shows at
+   falling edge n what was driven at falling edge n - L.
+4. Shift 1,610 cycles to load or unload every chain.
+
+``make check-scan-shift`` runs this procedure on the final netlists at zero
+delay, and ``make check-scan-shift-timed`` with the layout's delays. The
+constraints time shift only, since they have no capture mode.
+``scan_en`` drives the test enable of the clock gates as well.
+
+MBIST
+-----
+
+MBIST runs March C- over all 30 memories at once, on port A of every macro
+and then on port B of the 20 two-port macros, with solid backgrounds of all
+zeros and all ones. It runs at 150 MHz on ``core_clk``, in normal mode
+(``test_mode`` and ``scan_en`` low).
+
+You start a run with a rising edge of ``mbist_run`` or with a write of 1 to
+``MBIST_CTRL.START`` (0x0014). ``mbist_run`` is asynchronous and passes a
+synchronizer, and a start from both at once gives one run. A run takes
+about 5,200 core cycles, or about 35 us, measured on the final netlist as
+5,218 cycles from the ``MBIST_CTRL`` write until ``STATUS`` reads done and
+5,140 cycles from the ``mbist_run`` edge until ``mbist_done`` rises
+(``make check-mbist-netlist``, Tests, section MBIST).
+
+.. list-table:: MBIST results (Interface of flux_readout, section APB map)
+   :header-rows: 1
+
+   * - Signal or register
+     - Meaning
+     - After a passing run
+   * - ``mbist_done``
+     - falls at the start, rises at the end and holds until the next start
+     - 1
+   * - ``mbist_fail``
+     - OR of the 30 sticky fail flags
+     - 0
+   * - ``STATUS`` (0x0010) bits 0, 1, 2
+     - running, done, fail
+     - 0, 1, 0
+   * - ``STATUS`` bit 3
+     - clear walk owed or running after the run
+     - 1 until the clear walk ends
+   * - ``MBIST_FAIL`` (0x0018) bits 29:0
+     - sticky fail flag of each macro, cleared at the start of a run
+     - 0
+
+In ``MBIST_FAIL`` partition p owns bits 7p to 7p+6, in the order I sums
+lane 0, Q sums lane 0, I sums lane 1, Q sums lane 1, state, history and
+templates. Bit 28 is the event FIFO and bit 29 the capture memory. A
+passing run reads ``STATUS`` as 0xA right after it, while the clear walk
+runs. A failing run reads 0xE, with the failing macro's bit set in
+``MBIST_FAIL``.
+
+A run discards the sample stream, ends the walk, drops every queued event
+but the one in the output flops and counts it as dropped, and resets the
+event FIFO and capture pointers. During the run a sum read is answered at
+once with an undefined value and a template access waits until the run
+ends. At the end the clear walk runs, and the stream resumes at the next
+``sample_tuser``. ``mbist_done`` and ``mbist_fail`` are registered in the
+core domain, and you read them as static levels.
+
+Open items
+----------
+
+* The kit's extra rules (``make drc-extra-top``) flag two M2.c1 markers on
+  two Via1 cuts of the kit's row decoder (``RM_IHPSG13_2P_ROWDEC6``) inside
+  a two-port memory. The same cuts are flagged in rotated copies of the
+  kit's memory GDS alone, so the markers come from the kit's memory layout
+  and the deck. They stay open, like the off-grid Metal1 pin corners that
+  the main rules flag inside the same memories. These decks last ran on
+  the layout of commit ``dd990cf`` (run record Kit decks beyond sign-off on
+  the merged top), and not on the current layout.
+* The views' input hold is optimistic by up to 0.099 ns at the slow corner
+  with an ``sg13g2_buf_4`` on ``scan_in`` (see Using the views). Keep that
+  margin until your own drivers are timed flat.
+* The bounds of ``core_rst_n``, ``presetn`` and ``mbist_run`` cannot be
+  read through the Liberty views.

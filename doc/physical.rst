@@ -59,7 +59,7 @@ as the top-level floorplan document derives.
    * - starting utilization
      - 68.3 % (netlist), 70.6 % on the placed DEF with buffers and spares
    * - top's die from this abstract
-     - 3720.96 x 2763.18 um, 1.35 : 1
+     - 3721.44 x 2763.18 um, 1.347 : 1
 
 The earlier outline of 1670 x 1190 um counted the cells over the core area
 that the memories leave free, which reads 73.4 % in the sign-off sense.
@@ -92,8 +92,8 @@ of width, so the die may be at most about 2,768 um tall. The spine needs its
 document), and the halos and margins take 68.04 um, so each partition may
 be at most 1,189 um tall. The partition is therefore 1186.92 um tall (314
 rows), at 68 % starting utilization, and the margin at the west and east
-die edges is 5.04 um. The die is 3720.96 x 2763.18 um (10,281,682 um2,
-1.35 : 1), and it places the frozen design at 62.3 % (``make check-die``).
+die edges is 5.28 um. The die is 3721.44 x 2763.18 um (10,283,009 um2,
+1.347 : 1), and it places the frozen design at 62.9 % (``make check-die``).
 The candidates that were weighed are in the outline run record.
 
 Floorplan
