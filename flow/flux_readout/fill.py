@@ -15,11 +15,15 @@ METALS = [(8, 0), (10, 0), (30, 0), (50, 0), (67, 0)]
 TOPMETAL2 = (134, 0)
 
 # Tile, gap and clearance to other shapes, in um
-METAL_TILE = (2.0, 2.0, 0.6, 0.6)
+# Squares of 4, 2 and 1 um fill the metals, 0.45 um apart and from wires.
+# With 2 um squares alone, 0.6 um apart, the top's free area held 27 % of
+# Metal2, and with the denser partitions the die came to 33.98 % against the
+# kit's global minimum of 35 % (M2.j).
+METAL_TILES = [(4.0, 4.0, 0.45, 0.45), (2.0, 2.0, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]
 ACTIV_TILE = (2.5, 2.5, 1.0)
 
 # Blocks keep their own fill; the top fills round them at this distance
-BLOCK_CLEARANCE = 3.0
+BLOCK_CLEARANCE = 2.0
 
 layout = pya.Layout()
 layout.read(input)
@@ -103,10 +107,14 @@ if close.count():
     raise RuntimeError(f"fill: block TopMetal2 fill within 3 um of the top's TopMetal2, first at {close[0].bbox()}")
 
 # Fill the metals clear of the top's own wires
-width, height, gap, clearance = METAL_TILE
 for index, pair in enumerate(METALS, start=1):
-    allowed = area - shapes(pair).sized(um(clearance))
-    add(pair, tiles(allowed, width, height, gap), f"Metal{index}")
+    wires = shapes(pair)
+    placed = pya.Region()
+    for width, height, gap, clearance in METAL_TILES:
+        allowed = area - wires.sized(um(clearance)) - placed.sized(um(gap))
+        new_tiles = tiles(allowed, width, height, gap)
+        add(pair, new_tiles, f"Metal{index} {width:.0f} um")
+        placed += new_tiles
 
 # Fill Activ outside every cell, clear of the devices' layers
 # A device layer may not lie over a cell, so active fill stands only where no
