@@ -12,13 +12,20 @@ APB registers and MBIST.
 
 ![Routed top level](runs/flux_readout_routed.png)
 
+**Release 1.0** is commit `0f41b8d`, the last change to the layout and the
+flow; later commits change only this README and the run records. The partition ended **SIGNOFF PASS** under the release bars
+in `make signoff` from a clean checkout (commit `6a0358c`), where every own
+check passed too. The top failed that run on one rule, the global Metal2
+density (33.98% against 35%). With the top's fill of commit `0f41b8d`, the
+top's release run in the working build ended **SIGNOFF PASS**, on the same
+partition run. `make signoff` has not yet been run from a clean checkout of
+`0f41b8d`, so that step of the release stays open
+(`runs/2026-12-24-release.rst`).
+
 Both levels are built by `make` to a routed, filled GDS on the die of
-3721.44 x 2763.18 um (10,283,009 um2, 1.35 : 1), which meets the outline
-fixed at RTL freeze. The layout and the figures below come from commit
-`1b431f1`. On that layout the partition's whole sign-off run fails one
-capacitance item, which `signoff/pending` lists, and the flat skew misses
-its limit; both are open (see Status). The last layout on which both levels
-ended **SIGNOFF PASS** was the larger die of commit `dd990cf`.
+3721.44 x 2763.18 um (10,283,009 um2, 1.347 : 1), which meets the outline
+fixed at RTL freeze. The routed databases come from commit `050374e`, and
+the top's metal fill from commit `0f41b8d`.
 
 **RTL freeze** is declared at commit `2251cc9`. A later RTL change needs a
 reason from a report, a review or a failing test. The one since then,
@@ -28,34 +35,37 @@ synthesis does not see it.
 
 ## Targets
 
-Figures come from the layout of commit `1b431f1` (the partition's whole
-sign-off run, the top's sign-off run without power, drop and levels, and
-the own checks), unless the run column names another. `runs/table.rst`
-lists every run, and `runs/signoff.csv` holds the figures of the recorded
-sign-off runs.
+Figures come from the clean-checkout run of `make signoff` at commit
+`6a0358c` (routed databases of commit `050374e`, identical to those of
+release 1.0) unless the run column names another. `runs/table.rst` lists every run, and `runs/signoff.csv` holds the
+recorded sign-off figures.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | die outline | at most 10,300,000 um2, 1.25 to 1.35 : 1 | 3721.44 x 2763.18 um, 10,283,009 um2, 1.347 : 1 | `make check-die` |
-| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.225 ns (sign-off, every mode); top: sign-off slack passes in every mode; flat +0.070 ns | sign-off runs, `make check-flat-timing` |
-| hold, fast corner, 50 ps uncertainty | met | partition +0.058 ns (sign-off); top: sign-off slack passes; flat +0.042 ns | as above |
+| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.223 ns, top +0.261 ns (sign-off, every mode); flat +0.069 ns | sign-off runs, `make check-flat-timing` |
+| hold, fast corner, 50 ps uncertainty | met | partition +0.058 ns, top +0.055 ns (sign-off); flat +0.042 ns | as above |
 | throughput | 2 samples a cycle a partition | 2.0 | bench `workload` |
 | last sample to flux word | 33 cycles or fewer | 30 | bench `workload` |
-| insertion delay, pin to any flop or memory | 5.1 ns at most | 4.585 ns | `make check-flat-timing`, slow corner |
-| skew over both levels | 0.7 ns at most | **0.778 ns, missed** (0.725 ns on mean arrivals) | `make check-flat-timing`, slow corner |
+| insertion delay, pin to any flop or memory | 5.1 ns at most | 4.375 ns | `make check-flat-timing`, slow corner |
+| skew over both levels | 0.7 ns at most | 0.575 ns (0.542 ns on mean arrivals) | `make check-flat-timing`, slow corner |
 | plain channel width | 40 um at most | 39.84 um | `make check-die` |
-| starting utilization | 62% | die 62% of the frozen design's placed area; partition 68.2% | `make check-die`, floorplan check |
+| starting utilization | 62% | die 62.9% of the placed design; partition 68.2% | `make check-die`, floorplan check |
 | cells | 118,000 in all, 25,500 a partition | about 45,500 a partition without buffers and ties, about 8,100 at the top | partition placement, top synthesis |
-| static IR drop, peak-workload power | partition 0.5%, top 1.1%, flat 2% at 1.25 times | partition 0.31% at 118.45 mW; top 0.82% on VDD and VSS; flat 1.44% and 1.23% (1.80% and 1.54% at 1.25 times) | partition sign-off run, top drop run of `make check-flat-ir` |
-| electrical limits | met | **partition: one net 314.8 fF against 300 fF at the slow corner**; top passes | sign-off runs |
-| antenna, DRC, LVS | clean, no waivers | partition: antenna, DRC and LVS pass in sign-off; top: antenna passes in sign-off, and the stricter antenna reading of the merged GDS flags no marker; the top's DRC and LVS did not finish in the run on this layout | sign-off runs, `make antenna-strict-top` |
+| static IR drop, peak-workload power | partition 0.5%, top 1.1%, flat 2% at 1.25 times | partition 0.31% at 118.44 mW; top 0.82% on VDD and VSS at 498.0 mW; flat 1.44% and 1.23% (1.80% and 1.53% at 1.25 times) | sign-off runs, `make check-flat-ir` |
+| electrical limits | met | both levels pass | sign-off runs |
+| global Metal2 density | 35% at least | 35.37% of the die with fill (33.98% in the clean-checkout run, before the top's fill was changed) | KLayout count of the final GDS, sign-off `drc` |
+| antenna, DRC, LVS | clean, no waivers | partition passes; top: antenna and LVS pass, DRC passes with the fill of `0f41b8d` (release run in the working build) and failed M2.j in the clean-checkout run; the stricter antenna reading of the merged top flags no marker | sign-off runs, `make antenna-strict-top` |
 | decap | 4% of cell area a partition | 4.42% | `make check-die` |
 | spare gates and scan flops | 1% of instances, within 150 um | 2.15%, 149.85 um | `make check-die` |
-| coverage, lines and branches | 90% | partition run passes | partition sign-off run |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 and 16 | partition sign-off run |
+| coverage, lines and branches | 90% | pass on both levels | sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | sign-off runs |
 | scan shift through every chain at 25 MHz | no mismatch | passes | `make check-scan-shift` |
-| MBIST on the final netlist | passes | STATUS 0xA, MBIST_FAIL 0 at zero delay | `make check-mbist-netlist` |
+| MBIST on the final netlist | passes | STATUS 0xA, MBIST_FAIL 0, at zero delay and with the layout's delays at the fast and slow corners | `make check-mbist-netlist check-mbist-netlist-timed` |
+| four-state reset run | no unknown after reset | passes on the RTL and on the final netlists | `make check-four-state-netlist` |
 | equivalence of the routed netlists | proved | both levels equivalent | `make equiv-partition equiv-top` |
+| hand-off timing model | optimism within the uncertainty | worst setup +0.013 ns, hold +0.034 ns at the slow corner | `make check-model` |
+| hand-off GDS and LEF | one definition a cell; pins as in the GDS | pass | `make check-gds-cells check-handoff-lef` |
 
 ## Status
 
@@ -69,66 +79,62 @@ Closed:
   partitions of 1815.36 x 1186.92 um at 68.2% starting utilization and a
   spine of 321.30 um (`runs/2026-12-24-outline.rst`, `doc/physical.rst`,
   `doc/floorplan.rst`); `make check-die` holds the area, the aspect and the
-  five TopMetal2 taps a rail, and fails on a stretched die
-  (`check-die-outline-bad`); the floorplan was read against the
+  five TopMetal2 taps a rail; the floorplan was read against the
   requirements (`doc/design_review.rst`, cases 16 to 20);
-- both levels scan-stitched, clock-tree built, routed without router
-  markers, filled and streamed to GDS, the top merged with the partitions;
-- every extraction of the flow, the partition's views and flat timing now
-  use the kit's via resistance, which the platform's wire settings give at
-  a tenth; the top's steps build and balance the clock tree with it;
-- the router's own timer meets the partition's `mbist` mode (+0.055 ns),
-  since its repair after the tree also runs under that mode's case
-  analysis (`tools/README.rst`);
+- a load ECO on the routed partition, which extracts its wires and sizes
+  up every driver above 90% of its limit at sign-off's scale; it cured the
+  one net over its capacitance limit, so `signoff/pending` is empty
+  (`runs/2026-12-24-closure.rst`);
+- the flat skew, 0.575 ns: the top's register trees are built per spine
+  strip so that no cluster spans a memory, and the clock gates are trimmed
+  on the extracted wires after routing (`runs/2026-12-24-closure.rst`,
+  `doc/floorplan.rst`);
+- the router's own timer meets the partition's `mbist` mode, since its
+  repair after the tree also runs under that mode's case analysis;
+- every extraction of the flow uses the kit's via resistance;
 - the drop is judged on the power of the span in which every record is
   open (`runs/2026-12-24-peak-power.rst`);
-- the hand-off timing views: Liberty of each corner in a session of its own
-  without driving cells, SPEF of each corner at sign-off's scale, stand-alone
-  SDC of each mode, and `make check-model`, which compares the view's port
-  arcs with flat timing (`runs/2026-12-24-handoff-timing.rst`,
-  `doc/integration.rst`), all run on the `dd990cf` layout;
-- the MBIST run of the final netlist with the layout's delays at the fast and
-  slow corners, and the four-state run of the final netlist, each with a
-  fault target that fails (`tests/README.rst`);
-- equivalence of the routed netlists of both levels to the RTL, the scan
-  shift and MBIST runs and the routed-result check, on this layout.
+- the hand-off views: the GDS merged with each cell read once, the top's
+  LEF checked against the DEF and GDS, Liberty of each corner in a session
+  of its own without driving cells, SPEF of each corner at sign-off's
+  scale, stand-alone SDC of each mode, the model compared with flat timing,
+  and the integration guide (`doc/integration.rst`);
+- the MBIST run of the final netlist with the layout's delays at the fast
+  and slow corners, and the four-state run of the final netlist, each with
+  a fault target that fails (`tests/README.rst`);
+- the walk-request mutant of the trigger is now caught by the bench
+  (`runs/2026-12-24-mutant-tests.rst`).
 
-Open:
-- the partition's whole sign-off run on this layout fails one item of
-  `electrical`: a net driven by `max_cap10268` reads 314.8 fF against the
-  300 fF limit at the slow corner, in every mode. It is the one row of
-  `signoff/pending`; an ECO on the routed partition is to split it. Until
-  then the top's `levels` check cannot pass, and neither level is signed
-  off on this layout;
-- the flat skew reads 0.778 ns against 0.7 ns: the top's far west register
-  branch (`u_sample_ingress`) arrives at 4.585 ns and the partitions'
-  memories from 3.807 ns. With the flow's own via values it had read
-  0.588 ns on the larger die (`runs/2026-12-24-outline.rst`);
-- the top's sign-off run on this layout (every group but power, drop,
-  `levels` and `record`) passed 21 checks, slack, electrical, clocks,
-  routing, antenna and equivalence among them, but had not finished its
-  coverage, mutants, gatesim, DRC, LVS and goals checks at this commit, so
-  those stand unchecked on this layout;
-- not taken on this layout: the top's whole sign-off run (its `levels`
-  check waits for the partition's pass), `make signoff` from a clean
-  checkout, and the kit's decks beyond sign-off other than the stricter
-  antenna reading (`make drc-top`, `make drc-extra-top`), whose last
-  figures are those of the `dd990cf` layout;
-- the hand-off GDS still merges the kit's memory files and the partitions'
-  GDS by adding them, so some memory cells hold their shapes two or three
-  times (12,996 duplicates on the `dd990cf` layout, with the same merged
-  geometry); the hand-off LEF has no check of its own yet;
-- the hand-off views' input hold reads up to 0.105 ns optimistic at the
+Open, or listed:
+- `make signoff` from a clean checkout of release 1.0 (`0f41b8d`) has not
+  been run; the clean-checkout run of `6a0358c` passed the partition and
+  every own check and failed the top only on M2.j, which the fill of
+  `0f41b8d` cures in the working build's release run;
+- the kit's decks beyond sign-off: `make antenna-strict-top` ran on the
+  layout before the fill change and flags 0 markers; `make drc-top` and
+  `make drc-extra-top` were started on that layout and stopped unfinished
+  to free the cores for the top's release run, so their last complete
+  figures are those of the `dd990cf` layout, which flagged markers only
+  inside the kit's own memory layout (`runs/2026-12-24-kit-decks.rst`);
+- the hand-off views' input hold reads up to 0.099 ns optimistic at the
   slow corner with a board's `sg13g2_buf_4` driving `scan_in`, because the
-  view keeps the whole wire capacitance on the pin
-  (`runs/2026-12-24-handoff-timing.rst`);
-- nine mutants survive the bench, though both draws pass their limits at
-  both levels (reasons in `runs/2026-12-24-signoff.rst`);
+  view keeps the whole wire capacitance on the pin; this is recorded in the
+  integration guide, not fixed;
+- seven mutants of the two draws survive the bench, though both draws pass
+  their limits at both levels; their reasons are in
+  `runs/2026-12-24-mutant-tests.rst`;
 - the design has about 190,000 cells, against the specification's estimate
   of 118,000, because `LANES` stays at 2; each level stays inside its own
   cell limit (`doc/physical.rst`, cell count and lanes);
-- the kit's decks beyond sign-off flagged markers only inside the kit's own
-  memory layout on the `dd990cf` top (`runs/2026-12-24-kit-decks.rst`).
+- after the gate trim the capture memory leads its collar by 0.17 ns, not
+  the 0.3 ns of the plan, since its collar's registers sit behind the
+  trimmed gate; its read path meets timing in sign-off;
+- flat setup holds +0.069 ns, on paths inside the partitions' ports that
+  the top's clock does not move;
+- CI (`make check`) builds both levels through detailed routing and runs
+  the function sign-off groups and the early checks, but not the whole
+  sign-off, the timed gate-level runs or the hand-off checks, to stay near
+  30 minutes; `make signoff` runs them all.
 
 ## Using the repository
 
@@ -140,11 +146,11 @@ lists with their versions and the steps they run.
 | Command | Result |
 | --- | --- |
 | `make check` | every landing check, as CI runs it (the test command) |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on the partition and then the top, and the own checks |
+| `make signoff` | both levels rebuilt to GDS with the hand-off views, the sign-off command on the partition and then the top under the release bars, and every own check; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` instead |
 | `make gds-partition views-partition gds-top` | both levels to GDS, with the partition's views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/`, after `check-gds-cells` and `check-handoff-lef` |
 | `make equiv-partition equiv-top` | equivalence of the netlists to the RTL |
-| `make check-layout` | flat timing, die figures and the flat drop (`doc/checks.rst`) |
+| `make check-layout` | flat timing, die figures, the flat drop and the GDS cells of both levels (`doc/checks.rst`) |
 | `make check-scan-shift check-mbist-netlist` | the gate-level runs of the final netlist (`tests/README.rst`) |
 | `make check-mbist-netlist-timed check-four-state-netlist` | MBIST with the layout's delays at both corners, and the four-state run of the final netlist |
 | `make check-model check-handoff-sdc` | the hand-off timing view against flat timing, and the stand-alone constraints |
@@ -158,12 +164,13 @@ Each own check has a target that feeds it a bad input and must fail:
 `check-flat-timing-bad`, `check-die-bad`, `check-die-outline-bad`,
 `check-flat-ir-bad`, `check-scan-shift-fault`, `check-mbist-netlist-fault`,
 `check-mbist-netlist-timed-fault`, `check-four-state-netlist-fault`,
-`check-model-bad`, `check-handoff-sdc-bad` and `check-markers-bad` (the
-marker count of the kit's decks).
+`check-model-bad`, `check-handoff-sdc-bad`, `check-gds-cells-bad`,
+`check-handoff-lef-bad` and `check-markers-bad` (the marker count of the
+kit's decks).
 
 Documents: `doc/specification.rst` (the plan and specification),
 `doc/interface.rst` (ports and registers), `doc/design_review.rst`,
 `doc/physical.rst` and `doc/floorplan.rst` (both levels' layouts),
 `doc/checks.rst` (the layout checks across both levels),
-`doc/integration.rst` (hand-off notes), `tb/README.rst` (the bench),
+`doc/integration.rst` (the integrator's guide), `tb/README.rst` (the bench),
 `tests/README.rst` (the gate-level runs) and `runs/` (run records).
