@@ -369,12 +369,14 @@ of its inputs changes, the partition's views and GDS included.
        (``route/``), each with its database and its timing in both modes and
        corners; ``cts/clock.txt`` and ``route/clock.txt`` give the clock
        figures
+   * - ``final-top``
+     - ``final/flux_readout.odb``, ``.def`` and ``.v``
    * - ``gds-top``
-     - ``final/flux_readout.odb``, ``.def``, ``.v``, the merged and filled
+     - what ``final-top`` makes, the merged and filled
        ``final/flux_readout.gds`` and a picture, ``final/flux_readout.png``
    * - ``drc-top``
      - ``final/drc.log`` and ``final/drc/``, the kit's main and density
        rules on the merged GDS
 
-Detailed routing runs on eight threads while the machine's load is under 5,
-on four otherwise.
+Detailed routing runs on eight threads, and every other step on four, so
+that runs repeat exactly.

@@ -39,7 +39,7 @@ step four_state tools/four_state.sh rtl
 signoff_step partition_function run signoff/flux_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_partition_function
 signoff_step top_function run signoff/flux_readout.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
-step flow make place-partition gds-partition views-partition place-top route-top gds-top
+step flow make place-partition gds-partition views-partition place-top route-top final-top
 
 signoff_step partition_early run signoff/flux_partition.toml --early build/flux_partition/place/flux_partition.def --out build/signoff/ci_partition_early
 signoff_step top_early run signoff/flux_readout.toml --early build/flux_readout/place/flux_readout.def --out build/signoff/ci_top_early

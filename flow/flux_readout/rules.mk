@@ -1,6 +1,6 @@
 # Top build rules
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top check-floorplan-top drc-top \
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top check-floorplan-top drc-top \
   drc-extra-top antenna-strict-top
 
 TOP := build/flux_readout
@@ -43,6 +43,7 @@ $(eval $(call digest,$(TOP)/grt/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
 	$(addprefix $(TOP_FLOW)/,pre_global_route.tcl post_global_route.tcl modes.tcl wire_rc.tcl layout.sdc layout_scan_shift.sdc),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/route/inputs.sha,$(TOP_CONFIG) tools/flow.mk \
 	$(addprefix $(TOP_FLOW)/,post_detail_route.tcl clock_trim.tcl clock_common.tcl extraction.tcl modes.tcl layout.sdc layout_scan_shift.sdc) $(PARTITION_FLOW)/kit_vias.tcl,$(TOP_VERSIONS)))
+$(eval $(call digest,$(TOP)/final/db_inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_PARTITION_LEF),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/final/inputs.sha,$(TOP_CONFIG) tools/flow.mk $(TOP_PARTITION_LEF) $(TOP_PARTITION_GDS) \
 	scripts/merge_gds.py $(addprefix $(TOP_FLOW)/,fill.py image.tcl),$(TOP_VERSIONS)))
 $(eval $(call digest,$(TOP)/timing_inputs.sha,$(TOP_SDC) $(TOP_PARTITION_LIBS) \
@@ -54,7 +55,8 @@ place-top: $(TOP)/place/flux_readout.def $(TOP)/place/timing.txt $(TOP)/layout.p
 cts-top: $(TOP)/cts/flux_readout.odb $(TOP)/cts/clock.txt $(TOP)/cts/timing.txt
 grt-top: cts-top $(TOP)/grt/flux_readout.odb $(TOP)/grt/timing.txt
 route-top: grt-top $(TOP)/route/flux_readout.odb $(TOP)/route/timing.txt $(TOP)/route/clock.txt
-gds-top: route-top $(TOP)/final/flux_readout.gds $(TOP)/final/flux_readout.png
+final-top: route-top $(TOP)/final/flux_readout.odb
+gds-top: final-top $(TOP)/final/flux_readout.gds $(TOP)/final/flux_readout.png
 
 # Synthesize with the partition as a macro
 # A netlist that comes out the same keeps its date, and the stamp records the
@@ -177,19 +179,24 @@ $(TOP)/route/timing.txt: $(TOP)/route/flux_readout.odb $(TOP)/timing_inputs.sha
 	@echo "flow: top timing on extracted wires"
 	@$(call top_timing,route,$<,extraction)
 
-# Final database, DEF and the GDS merged with the memories and partitions,
-# then metal and active fill
-# The settings list the kit's GDS files ahead of the partition's, so its
-# copies of kit cells are skipped in the merge.
-$(TOP)/final/flux_readout.gds: $(TOP)/route/flux_readout.odb $(TOP)/final/inputs.sha
-	@echo "flow: top final database and GDS"
-	@test -f $(TOP_PARTITION_GDS) || { echo "no partition GDS at $(TOP_PARTITION_GDS)"; false; }
+# Final database, DEF and netlist
+# The DEF and netlist are written with the database, so they share its rule.
+$(TOP)/final/flux_readout.odb: $(TOP)/route/flux_readout.odb $(TOP)/final/db_inputs.sha
+	@echo "flow: top final database"
 	cp $< $(TOP_RESULTS)/5_route.odb
 	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),do-finish $(TOP_ORFS_VARIABLES)) \
 	  > $(@D)/orfs.log 2>&1 || { tail -n 30 $(@D)/orfs.log; false; }
-	cp $(TOP_RESULTS)/6_final.odb $(@D)/flux_readout.odb
 	cp $(TOP_RESULTS)/6_final.def $(@D)/flux_readout.def
 	cp $(TOP_RESULTS)/6_final.v $(@D)/flux_readout.v
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+# The GDS merged with the memories and partitions, then metal and active fill
+# The settings list the kit's GDS files ahead of the partition's, so its
+# copies of kit cells are skipped in the merge. The merge reads the final
+# DEF that the flow folder keeps beside the database.
+$(TOP)/final/flux_readout.gds: $(TOP)/final/flux_readout.odb $(TOP)/final/inputs.sha
+	@echo "flow: top GDS"
+	@test -f $(TOP_PARTITION_GDS) || { echo "no partition GDS at $(TOP_PARTITION_GDS)"; false; }
 	@$(call merge_gds,$(TOP_CONFIG),$(TOP_ORFS),flux_readout,$(@D)/merged.gds,$(@D)/merge.log,$(TOP_ORFS_VARIABLES))
 	klayout -b -r $(TOP_FLOW)/fill.py -rd input=$(@D)/merged.gds -rd output=$(@D)/filled.gds \
 	  -rd design=flux_readout > $(@D)/fill.log 2>&1 || { tail -n 20 $(@D)/fill.log; false; }

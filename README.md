@@ -131,10 +131,11 @@ Open, or listed:
   trimmed gate; its read path meets timing in sign-off;
 - flat setup holds +0.069 ns, on paths inside the partitions' ports that
   the top's clock does not move;
-- CI (`make check`) builds both levels through detailed routing and runs
-  the function sign-off groups and the early checks, but not the whole
-  sign-off, the timed gate-level runs or the hand-off checks, to stay near
-  30 minutes; `make signoff` runs them all.
+- CI (`make check`) builds both levels through detailed routing and the
+  top to its final database and netlist, and runs the function sign-off
+  groups and the early checks, but not the top's GDS merge and fill (about
+  10 minutes), the whole sign-off, the timed gate-level runs or the hand-off
+  checks, to stay near 30 minutes; `make signoff` runs them all.
 
 ## Using the repository
 
@@ -148,6 +149,7 @@ lists with their versions and the steps they run.
 | `make check` | every landing check, as CI runs it (the test command) |
 | `make signoff` | both levels rebuilt to GDS with the hand-off views, the sign-off command on the partition and then the top under the release bars, and every own check; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` instead |
 | `make gds-partition views-partition gds-top` | both levels to GDS, with the partition's views |
+| `make final-top` | the top to its final database, DEF and netlist, without the GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/`, after `check-gds-cells` and `check-handoff-lef` |
 | `make equiv-partition equiv-top` | equivalence of the netlists to the RTL |
 | `make check-layout` | flat timing, die figures, the flat drop and the GDS cells of both levels (`doc/checks.rst`) |
