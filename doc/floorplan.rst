@@ -124,6 +124,18 @@ West and east pins alternate between Metal3 and Metal5 at a pitch of
 0.84 um, and north pins between Metal2 and Metal4 at 0.96 um. The top routes
 signals on Metal2 to TopMetal1.
 
+Each signal port has one buffer (an inverter where synthesis inverts the
+port), and the placement hook moves it from where global placement put it,
+beside the logic that it serves, to the core's edge at its pin. The
+legalizer then finds it a site, and repair buffers the wire behind it. The
+pin of the macro thus carries a short wire and one cell's input, so an
+integrator's driver and the timing views see a small, lumped load. Global
+placement had put the input buffers up to 1.58 mm inside the die, 0.9 mm at
+the median, so that each input's pin carried that whole wire (run record
+Port buffers at the pins). The north pins' buffers stand in the rows
+between the partitions' top edge and the core's edge, the west and east
+pins' buffers at the spine's ends.
+
 Power grid
 ----------
 

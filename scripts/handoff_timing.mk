@@ -100,7 +100,8 @@ check-handoff-sdc-bad: $(HANDOFF_TOP_SPEFS) $(HANDOFF_LIBS) $(HANDOFF)/flux_read
 # Compare the top's timing view with flat timing, port by port, at each corner
 # Both read the hand-off netlists and wires, and the hand-off constraints
 # of the functional mode with a fixed input transition in place of the
-# board's driver. A reading with the driver is reported beside it.
+# board's driver, and again with the driver that the constraints give the
+# inputs; both readings are held to the clock uncertainty.
 MODEL_CHECK := build/checks/model
 MODEL_INPUTS := $(HANDOFF)/flux_readout.v $(HANDOFF_PARTITION)/flux_partition.v $(HANDOFF_TOP_SPEFS) \
   $(HANDOFF_PARTITION_SPEFS) $(HANDOFF_LIBS) $(foreach corner,$(HANDOFF_CORNERS),\
@@ -119,7 +120,7 @@ model_check = echo "model: $(1) corner"; \
 	  && python3 scripts/compare_ports.py arcs --keep-drivers $(HANDOFF)/constraints/flux_readout_func_$(1).sdc \
 	    $(MODEL_CHECK)/driven_$(1).sdc \
 	  && $(call model_compare,$(1),$(MODEL_CHECK)/driven_$(1).sdc,$(MODEL_CHECK)/driven_$(1),\
-	    $(HANDOFF)/flux_readout_$(1).lib,--label "$(1) with the board driver" --report-only); } || status=1;
+	    $(HANDOFF)/flux_readout_$(1).lib,--label "$(1) with the board driver"); } || status=1;
 
 check-model: $(MODEL_INPUTS)
 	@mkdir -p $(MODEL_CHECK)

@@ -22,6 +22,10 @@ global_route -start_incremental
 source [file join [file dirname [info script]] clock_trim.tcl]
 repair_design_helper
 repair_timing_helper
+# Hold repair weighs a new buffer's load without the margin, and a buffer
+# that it puts at an input's pin can drive the whole wire to the logic
+# (332 fF at sign-off's scale, against 300), so loads are repaired again.
+repair_design_helper
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
