@@ -163,3 +163,13 @@ check-gds-cells-bad: $(CHECK_TOP)/final/flux_readout.gds
 	@mkdir -p $(GDS_CELLS)/bad
 	python3 scripts/gds_add_again.py $< $(GDS_CELLS_KIT_1P) $(GDS_CELLS)/bad/doubled.gds
 	@status=0; $(call gds_cells,$(GDS_CELLS)/bad/doubled.gds,flux_readout,$(GDS_CELLS)/bad/flux_readout.txt) exit $$status
+
+# Report how far each port's net reaches into the die
+# A report for the run records, not a check: the views' port arcs are
+# judged against flat timing by check-model.
+.PHONY: report-port-wires
+report-port-wires:
+	@mkdir -p build/checks/port_wires
+	@$(call route_script,scripts/port_wires.tcl,build/checks/port_wires/report.log,\
+	  DATABASE=$(CHECK_TOP)/final/flux_readout.odb REPORT=build/checks/port_wires/report.txt)
+	@cat build/checks/port_wires/report.txt
