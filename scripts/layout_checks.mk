@@ -173,3 +173,10 @@ report-port-wires:
 	@$(call route_script,scripts/port_wires.tcl,build/checks/port_wires/report.log,\
 	  DATABASE=$(CHECK_TOP)/final/flux_readout.odb REPORT=build/checks/port_wires/report.txt)
 	@cat build/checks/port_wires/report.txt
+
+# Report the current into each supply tap from the flat drop run's top analysis
+# A report for the integration notes, read after check-flat-ir.
+.PHONY: report-tap-currents
+report-tap-currents:
+	@$(foreach net,VDD VSS,python3 scripts/tap_currents.py --def $(CHECK_TOP)/final/flux_readout.def --net $(net) \
+	  --currents $(FLAT_IR)/top/ir/$(net).current.csv &&) true
