@@ -287,7 +287,7 @@ a gate's chain of small cells over long wires too low. ``pclk`` comes down
 the north channel from its pin through one
 strong cell at each end to the mux, whose output gets its own tree.
 
-.. list-table:: Clock arrival on the extracted wires, slow corner (ns), layout of commit 050374e
+.. list-table:: Clock arrival on the extracted wires, slow corner (ns), layout of commit 7b47413
    :header-rows: 1
 
    * - Group
@@ -295,35 +295,36 @@ strong cell at each end to the mux, whose output gets its own tree.
      - Mean
      - Latest
    * - partition clock pins
-     - 2.62
-     - 2.78
-     - 2.95
+     - 2.63
+     - 2.80
+     - 2.97
    * - partitions' registers, by their views
-     - 3.39
-     - 3.85
-     - 4.31
+     - 3.40
+     - 3.87
+     - 4.33
    * - top's ``core_clk`` registers
-     - 3.64
-     - 3.94
-     - 4.22
+     - 3.57
+     - 3.93
+     - 4.25
    * - top's registers behind clock gates
      - 3.62
-     - 3.91
-     - 4.21
-   * - APB registers on ``core_clk`` in test mode
-     - 3.76
-     - 4.03
+     - 4.00
      - 4.31
+   * - APB registers on ``core_clk`` in test mode
+     - 3.68
+     - 3.95
+     - 4.23
 
 Insertion from ``core_clk`` to any register, partitions included, is at
-most 4.31 ns at the slow corner against the 5.1 ns allowed. The skew over
+most 4.33 ns at the slow corner against the 5.1 ns allowed. The skew over
 both levels is 0.58 ns on mean arrivals and 0.92 ns with the early and late
 derates in full, of which the partitions' own tree takes 0.58 ns. The
-capture memory stands 0.17 ns and the event FIFO 0.27 ns ahead of its
+capture memory stands 0.29 ns and the event FIFO 0.31 ns ahead of its
 collar. These figures come from the routed top with the partition's views
 (``build/flux_readout/route/clock.txt``). ``make check-flat-timing`` reads
-both netlists with their extracted wires and gives 4.375 ns of insertion
-and 0.575 ns of skew on late arrivals (``runs/2026-12-24-closure.rst``).
+both netlists with their extracted wires and gives 4.394 ns of insertion
+and 0.582 ns of skew on late arrivals (``runs/2026-12-25-port-buffers.rst``;
+the skew trials are in ``runs/2026-12-24-closure.rst``).
 
 Routing and fill
 ----------------

@@ -10,8 +10,9 @@ bring it up. The function, the ports and the registers are specified in the
 Flux-ramp demodulator specification and in the Interface of flux_readout.
 
 Unless a table names another source, the figures come from the layout of
-commit ``050374e``, the current layout, and from the views that
-``make handoff`` wrote from it under ``build/handoff/``.
+commit ``7b47413``, the current layout, and from the views that
+``make handoff`` wrote from it under ``build/handoff/``. Later commits
+change no layout input.
 
 Hand-off views
 --------------
@@ -360,31 +361,31 @@ only.
      - Latest
    * - partition flops
      - 23,916
-     - 4.214
-     - 4.287
-     - 4.375
+     - 4.226
+     - 4.303
+     - 4.394
    * - partition memories
      - 48
-     - 3.800
-     - 3.971
-     - 4.082
+     - 3.812
+     - 3.986
+     - 4.100
    * - top flops
      - 2,072
-     - 4.163
-     - 4.193
-     - 4.221
+     - 4.092
+     - 4.207
+     - 4.311
    * - top memories
      - 2
-     - 3.888
-     - 3.924
-     - 3.960
+     - 3.890
+     - 3.922
+     - 3.954
    * - all
      - 26,038
-     - 3.800
-     - 4.279
-     - 4.375
+     - 3.812
+     - 4.294
+     - 4.394
 
-The insertion delay is therefore 4.375 ns and the skew 0.575 ns at the slow
+The insertion delay is therefore 4.394 ns and the skew 0.582 ns at the slow
 corner. The memories are clocked about 0.3 ns ahead of their read
 registers on purpose, so they set the earliest arrival. The fast corner's
 flat run reports slack alone.
@@ -408,56 +409,56 @@ late arrival, which is the arrival without derates.
      - Fast max
    * - partition clock pins
      - 4
-     - 2.620
-     - 2.784
-     - 2.948
-     - 1.176
-     - 1.257
-     - 1.338
+     - 2.630
+     - 2.799
+     - 2.968
+     - 1.180
+     - 1.262
+     - 1.345
    * - partitions' registers, by their views
      - 4
-     - 3.392
-     - 3.850
-     - 4.308
-     - 1.515
-     - 1.728
-     - 1.940
+     - 3.403
+     - 3.865
+     - 4.327
+     - 1.518
+     - 1.733
+     - 1.947
    * - top's ``core_clk`` registers
      - 1,839
-     - 3.640
-     - 3.936
-     - 4.221
-     - 1.623
-     - 1.760
-     - 1.907
+     - 3.569
+     - 3.932
+     - 4.248
+     - 1.578
+     - 1.764
+     - 1.920
    * - top's registers behind clock gates
      - 233
-     - 3.619
-     - 3.912
-     - 4.205
-     - 1.541
-     - 1.681
-     - 1.828
+     - 3.621
+     - 3.996
+     - 4.311
+     - 1.578
+     - 1.753
+     - 1.897
    * - top's ``pclk`` registers
      - 172
-     - 0.839
-     - 0.940
-     - 1.055
-     - 0.381
-     - 0.430
-     - 0.481
+     - 0.849
+     - 0.956
+     - 1.067
+     - 0.389
+     - 0.444
+     - 0.502
    * - APB registers on ``core_clk`` in test mode
      - 172
-     - 3.757
-     - 4.028
-     - 4.314
-     - 1.633
-     - 1.761
-     - 1.890
+     - 3.679
+     - 3.952
+     - 4.228
+     - 1.603
+     - 1.734
+     - 1.867
 
-In this reading the insertion to any register is at most 4.308 ns at the
-slow corner and 1.940 ns at the fast one. The skew over both levels is
-0.916 ns and 0.426 ns with the derates in full, and 0.580 ns and 0.262 ns
+In this reading the insertion to any register is at most 4.327 ns at the
+slow corner and 1.947 ns at the fast one. The skew over both levels is
+0.924 ns and 0.429 ns with the derates in full, and 0.580 ns and 0.262 ns
 on mean arrivals.
 
 The Liberty views carry the insertion delay that your timer uses as the
@@ -474,20 +475,20 @@ reference arrivals under Port budgets are the only clock figures.
      - Min at 0.174 ns transition
      - Max at 0.174 ns transition
    * - slow
-     - 3.447
-     - 4.082
-     - 3.538
-     - 4.173
+     - 3.458
+     - 4.100
+     - 3.550
+     - 4.191
    * - typ
-     - 2.213
-     - 2.628
-     - 2.287
-     - 2.702
+     - 2.220
+     - 2.639
+     - 2.294
+     - 2.713
    * - fast
-     - 1.550
-     - 1.849
-     - 1.607
-     - 1.905
+     - 1.554
+     - 1.855
+     - 1.611
+     - 1.912
 
 Port budgets
 ------------
@@ -511,44 +512,44 @@ late arrival at each corner.
      - ``pclk`` mean
    * - ``func``, ``mbist``
      - slow
-     - 3.677, 4.189
-     - 3.933
-     - 0.844, 1.036
-     - 0.940
+     - 3.665, 4.207
+     - 3.936
+     - 0.853, 1.059
+     - 0.956
    * - ``func``, ``mbist``
      - typ
-     - 2.349, 2.685
-     - 2.517
-     - 0.552, 0.682
-     - 0.617
+     - 2.346, 2.709
+     - 2.528
+     - 0.562, 0.704
+     - 0.633
    * - ``func``, ``mbist``
      - fast
-     - 1.629, 1.874
-     - 1.751
-     - 0.384, 0.476
-     - 0.430
+     - 1.635, 1.891
+     - 1.763
+     - 0.392, 0.494
+     - 0.443
    * - ``scan_shift``
      - slow
-     - 3.685, 4.195
-     - 3.940
+     - 3.665, 4.207
+     - 3.936
      - not a clock
      -
    * - ``scan_shift``
      - typ
-     - 2.351, 2.688
-     - 2.520
+     - 2.345, 2.708
+     - 2.526
      - not a clock
      -
    * - ``scan_shift``
      - fast
-     - 1.629, 1.875
-     - 1.752
+     - 1.635, 1.887
+     - 1.761
      - not a clock
      -
 
-The ``core_clk`` registers are ``u_event_merge.period_base[42]`` (slow),
-``u_event_fifo.u_memory.u_collar.rdata[63]`` (typ) and
-``u_event_merge.period_base[145]`` (fast) in ``func`` and ``mbist``.
+The ``core_clk`` registers are ``u_core_bridge.capture_addr[4]`` (slow),
+``u_sample_ingress.out_tdata[138]`` (typ) and
+``u_capture_unit.pointer[5]`` (fast) in ``func`` and ``mbist``.
 
 .. list-table:: Port budgets (input or output delay from the mean arrival)
    :header-rows: 1
@@ -628,7 +629,9 @@ source latency at 0. You add your own drivers, source latency and
 budgets. The views are checked against flat timing of the final
 netlists at every port and corner by ``make check-model``, which fails
 when a view is optimistic by more than the clock uncertainty (0.2 ns for
-setup, 0.05 ns for hold). Each input then takes a 0.1 ns transition.
+setup, 0.05 ns for hold). It reads every input once with a 0.1 ns
+transition and once driven by an ``sg13g2_buf_4``, the driver that the
+constraints give the inputs, and holds both readings to that limit.
 
 .. list-table:: Worst optimism of the views over the ports, view slack less flat slack (ns), ``make check-model``
    :header-rows: 1
@@ -636,19 +639,19 @@ setup, 0.05 ns for hold). Each input then takes a 0.1 ns transition.
    * - Corner
      - Setup
      - Hold
-     - Hold with an ``sg13g2_buf_4`` on every input
+     - Setup, hold with an ``sg13g2_buf_4`` on every input
    * - slow
-     - +0.013
-     - +0.034
-     - +0.099
-   * - typ
-     - +0.013
+     - +0.009
      - +0.020
-     - +0.072
+     - +0.004, +0.018
+   * - typ
+     - +0.008
+     - +0.008
+     - +0.003, +0.011
    * - fast
-     - +0.013
-     - +0.010
-     - +0.045
+     - +0.008
+     - +0.004
+     - +0.002, +0.009
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,24 +692,26 @@ fast view at the slow corner), and must fail.
      - Typical setup, hold
      - Fast setup, hold
    * - ``func``, ``mbist``
-     - +0.168, +0.158
-     - +1.357, +0.083
-     - +1.992, +0.042
+     - +0.191, +0.257
+     - +1.501, +0.116
+     - +2.072, +0.031
    * - ``scan_shift``
-     - +20.00, +0.158
-     - +23.64, +0.083
-     - +25.65, +0.042
+     - +19.56, +0.257
+     - +23.35, +0.116
+     - +25.40, +0.031
 
 Using the views
 ~~~~~~~~~~~~~~~
 
-The pin capacitance of an input in the views holds all of its wire, up to
-0.39 pF on ``scan_in`` at the slow corner, whose wires run to a partition.
-Your timer computes its driver's delay on that capacitance as one load,
-where the macro's own timing sees the wire's resistance. With an
-``sg13g2_buf_4`` on every input, the views read input hold up to 0.099 ns
-more optimistic than flat timing at the slow corner (on ``scan_in[7]``) and
-up to 0.045 ns at the fast corner, so keep 0.1 ns of margin on input hold.
+Every signal port has one buffer placed at its pin, so the pin
+capacitance of an input in the views is that buffer's input and a short
+wire: 0.011 pF at the median and at most 0.056 pF at the slow corner, but
+for ``sample_tvalid[3]``, whose buffer repair moved 625 um inside
+(0.155 pF). Your timer computes its driver's delay on that capacitance as
+one load, where the macro's own timing sees the wire's resistance; with an
+``sg13g2_buf_4`` on every input the views read input hold at most
+0.018 ns more optimistic than flat timing (slow corner), within the
+uncertainty.
 
 ``core_rst_n``, ``presetn`` and ``mbist_run`` are bounded by a maximum
 delay that ignores clock latency. The views hold them as setup arcs to
@@ -870,8 +875,5 @@ Open items
   the main rules flag inside the same memories. These decks last ran on
   the layout of commit ``dd990cf`` (run record Kit decks beyond sign-off on
   the merged top), and not on the current layout.
-* The views' input hold is optimistic by up to 0.099 ns at the slow corner
-  with an ``sg13g2_buf_4`` on ``scan_in`` (see Using the views). Keep that
-  margin until your own drivers are timed flat.
 * The bounds of ``core_rst_n``, ``presetn`` and ``mbist_run`` cannot be
   read through the Liberty views.

@@ -121,7 +121,9 @@ slow corner (``scan_in[15]``) and 0.048 ns at the fast one
 (``apb_pwdata[0]``). The driver's delay is computed on the pin's whole
 capacitance in the view (up to 0.40 pF on ``scan_in``) and behind the
 wire's resistance in the flat netlist. The integration notes give that
-margin. ``make check-model-bad`` feeds the slow comparison the fast view
+margin. The cause, the port buffers standing far from their pins, was
+later fixed, and ``make check-model`` now holds this reading to the same
+limit (run record Port buffers at the pins). ``make check-model-bad`` feeds the slow comparison the fast view
 and fails with 625 port checks, up to 3.670 ns on setup and 1.864 ns on
 hold.
 

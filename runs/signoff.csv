@@ -19,16 +19,16 @@ flux_readout,bench_flux_latency_cycles,30
 flux_readout,bench_records_open_from_ns,170846
 flux_readout,bench_records_open_to_ns,199557
 flux_readout,bench_samples_per_cycle,2
-flux_readout,cell_area_um2,251334
+flux_readout,cell_area_um2,252737
 flux_readout,core_area_um2,1.01697e+07
 flux_readout,die_area_um2,1.0283e+07
 flux_readout,excepted_endpoints,440
 flux_readout,exceptions,12
-flux_readout,hold_slack_ns,0.054837
+flux_readout,hold_slack_ns,0.066726
 flux_readout,max_delays_ns,11.666
 flux_readout,period_ns,6.666
-flux_readout,power_mw,497.994
-flux_readout,setup_slack_ns,0.26109
+flux_readout,power_mw,499.575
+flux_readout,setup_slack_ns,0.283253
 flux_readout,synth_cells,8094
 flux_readout,timed_endpoints,23365
-flux_readout,wire_length_um,2.19412e+06
+flux_readout,wire_length_um,2.21737e+06

@@ -228,3 +228,11 @@ Runs
      - 8 tracks over on 8 edges, every one with free tracks
      - 0 router markers, 0 antenna faults
      - not recorded
+   * - top, port buffers at their pins, loads repaired after hold repair (commit 7b47413)
+     - detailed route, merged and filled GDS, flat timing, sign-off
+     - +0.191 (router, slow, extracted), +0.069 flat
+     - 0.000
+     - +0.031 (router, fast), +0.031 flat (fast)
+     - 7 tracks over on 6 edges, every one with free tracks
+     - 0 router markers, 0 antenna faults
+     - 9,057,846 (design area after routing)
