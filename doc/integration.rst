@@ -258,7 +258,7 @@ branch currents into the tap's pin. The drop analysis ran in
    * - ``VDD``
      - north
      - (620.24, 2758.18)
-     - 78.6
+     - 79.3
    * - ``VDD``
      - south
      - (1240.48, 5.00)
@@ -266,7 +266,7 @@ branch currents into the tap's pin. The drop analysis ran in
    * - ``VDD``
      - north
      - (1860.72, 2758.18)
-     - 66.1
+     - 66.5
    * - ``VDD``
      - south
      - (2480.96, 5.00)
@@ -274,30 +274,31 @@ branch currents into the tap's pin. The drop analysis ran in
    * - ``VDD``
      - north
      - (3101.20, 2758.18)
-     - 73.9
+     - 74.1
    * - ``VSS``
      - south
      - (620.24, 5.00)
-     - 77.3
+     - 77.7
    * - ``VSS``
      - north
      - (1240.48, 2758.18)
-     - 88.5
+     - 88.7
    * - ``VSS``
      - south
      - (1860.72, 5.00)
-     - 67.0
+     - 67.3
    * - ``VSS``
      - north
      - (2480.96, 2758.18)
-     - 110.4
+     - 110.5
    * - ``VSS``
      - south
      - (3101.20, 5.00)
-     - 71.9
+     - 72.1
 
-Each rail carries 415 mA in all, which is 498 mW at 1.20 V (four
-partitions of 118.44 mW and a spine of 24.23 mW). The drop inside the
+Each rail carries 416 mA in all, which is 500 mW at 1.20 V (four
+partitions of 118.44 mW and a spine of 25.81 mW). ``make
+report-tap-currents`` gives the currents from the drop run. The drop inside the
 macro is measured from the taps, so your rings' own drop adds to it.
 
 .. list-table:: Static drop from the taps at the peak workload's power (``make check-flat-ir``)
@@ -308,16 +309,16 @@ macro is measured from the taps, so your rings' own drop adds to it.
      - ``VSS``
    * - top's analysis, worst
      - 9.81 mV (0.82 %)
-     - 9.84 mV (0.82 %)
+     - 9.94 mV (0.83 %)
    * - top's analysis, average
-     - 7.84 mV
+     - 7.87 mV
      - 8.60 mV
    * - top, partition and the partitions' TopMetal1 leg added
-     - 17.29 mV (1.44 %)
-     - 14.73 mV (1.23 %)
+     - 17.31 mV (1.44 %)
+     - 14.85 mV (1.24 %)
    * - the same at 1.25 times the power
-     - 21.61 mV (1.80 %)
-     - 18.41 mV (1.53 %)
+     - 21.64 mV (1.80 %)
+     - 18.56 mV (1.55 %)
 
 The added figure is an upper bound, because the worst points of its three
 parts do not coincide (Layout checks across both levels, section Flat
