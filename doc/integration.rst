@@ -868,13 +868,13 @@ core domain, and you read them as static levels.
 Open items
 ----------
 
-* The kit's extra rules (``make drc-extra-top``) flag two M2.c1 markers on
-  two Via1 cuts of the kit's row decoder (``RM_IHPSG13_2P_ROWDEC6``) inside
-  a two-port memory. The same cuts are flagged in rotated copies of the
+* The kit's extra rules (``make drc-extra-top``) flag six M2.c1 markers,
+  all on the same two Via1 cuts of the kit's row decoder
+  (``RM_IHPSG13_2P_ROWDEC6``) inside the two-port memories, in three of the
+  cell's variants. The same cuts are flagged in rotated copies of the
   kit's memory GDS alone, so the markers come from the kit's memory layout
-  and the deck. They stay open, like the off-grid Metal1 pin corners that
-  the main rules flag inside the same memories. These decks last ran on
-  the layout of commit ``dd990cf`` (run record Kit decks beyond sign-off on
-  the merged top), and not on the current layout.
+  and the deck. They stay open, like the 10,240 off-grid Metal1 pin shapes
+  that the main rules flag inside the memories. These decks ran on the
+  final layout (run record Kit decks beyond sign-off on the final top).
 * The bounds of ``core_rst_n``, ``presetn`` and ``mbist_run`` cannot be
   read through the Liberty views.

@@ -236,3 +236,11 @@ Runs
      - 7 tracks over on 6 edges, every one with free tracks
      - 0 router markers, 0 antenna faults
      - 9,057,846 (design area after routing)
+   * - release 1.0, clean checkout of ea745c5, both levels under the release bars
+     - GDS, hand-off views, sign-off of both levels, every own check
+     - partition +0.223, top +0.283 (sign-off), +0.069 flat
+     - 0.000
+     - partition +0.058, top +0.067 (sign-off), +0.031 flat (fast)
+     - as the row above (identical DEF files)
+     - sign-off DRC, LVS and antenna pass at both levels
+     - partition 830,028, top 252,737 (sign-off cell area)

@@ -12,20 +12,18 @@ APB registers and MBIST.
 
 ![Routed top level](runs/flux_readout_routed.png)
 
-**Release 1.0** is commit `0f41b8d`, the last change to the layout and the
-flow; later commits change only this README and the run records. The partition ended **SIGNOFF PASS** under the release bars
-in `make signoff` from a clean checkout (commit `6a0358c`), where every own
-check passed too. The top failed that run on one rule, the global Metal2
-density (33.98% against 35%). With the top's fill of commit `0f41b8d`, the
-top's release run in the working build ended **SIGNOFF PASS**, on the same
-partition run. `make signoff` has not yet been run from a clean checkout of
-`0f41b8d`, so that step of the release stays open
-(`runs/2026-12-24-release.rst`).
+**Release 1.0** is commit `ea745c5`, the last change to the layout, the
+flow and the checks; later commits change only documents and run records.
+Both levels ended **SIGNOFF PASS** under the release bars in one
+`make signoff` from a clean checkout of `ea745c5`, and every own check
+passed in that run (`runs/2026-12-25-release.rst`). `signoff/pending` is
+empty.
 
 Both levels are built by `make` to a routed, filled GDS on the die of
 3721.44 x 2763.18 um (10,283,009 um2, 1.347 : 1), which meets the outline
-fixed at RTL freeze. The routed databases come from commit `050374e`, and
-the top's metal fill from commit `0f41b8d`.
+fixed at RTL freeze. The partition's layout comes from commit `050374e`;
+the top's from commit `7b47413`, which places every port's buffer at its
+pin (`runs/2026-12-25-port-buffers.rst`).
 
 **RTL freeze** is declared at commit `2251cc9`. A later RTL change needs a
 reason from a report, a review or a failing test. The one since then,
@@ -36,26 +34,25 @@ synthesis does not see it.
 ## Targets
 
 Figures come from the clean-checkout run of `make signoff` at commit
-`6a0358c` (routed databases of commit `050374e`, identical to those of
-release 1.0) unless the run column names another. `runs/table.rst` lists every run, and `runs/signoff.csv` holds the
-recorded sign-off figures.
+`ea745c5` unless the run column names another. `runs/table.rst` lists
+every run, and `runs/signoff.csv` holds the recorded sign-off figures.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | die outline | at most 10,300,000 um2, 1.25 to 1.35 : 1 | 3721.44 x 2763.18 um, 10,283,009 um2, 1.347 : 1 | `make check-die` |
-| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.223 ns, top +0.261 ns (sign-off, every mode); flat +0.069 ns | sign-off runs, `make check-flat-timing` |
-| hold, fast corner, 50 ps uncertainty | met | partition +0.058 ns, top +0.055 ns (sign-off); flat +0.042 ns | as above |
+| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.223 ns, top +0.283 ns (sign-off, every mode); flat +0.069 ns | sign-off runs, `make check-flat-timing` |
+| hold, fast corner, 50 ps uncertainty | met | partition +0.058 ns, top +0.067 ns (sign-off); flat +0.031 ns | as above |
 | throughput | 2 samples a cycle a partition | 2.0 | bench `workload` |
 | last sample to flux word | 33 cycles or fewer | 30 | bench `workload` |
-| insertion delay, pin to any flop or memory | 5.1 ns at most | 4.375 ns | `make check-flat-timing`, slow corner |
-| skew over both levels | 0.7 ns at most | 0.575 ns (0.542 ns on mean arrivals) | `make check-flat-timing`, slow corner |
+| insertion delay, pin to any flop or memory | 5.1 ns at most | 4.394 ns | `make check-flat-timing`, slow corner |
+| skew over both levels | 0.7 ns at most | 0.582 ns (0.548 ns on mean arrivals) | `make check-flat-timing`, slow corner |
 | plain channel width | 40 um at most | 39.84 um | `make check-die` |
 | starting utilization | 62% | die 62.9% of the placed design; partition 68.2% | `make check-die`, floorplan check |
 | cells | 118,000 in all, 25,500 a partition | about 45,500 a partition without buffers and ties, about 8,100 at the top | partition placement, top synthesis |
-| static IR drop, peak-workload power | partition 0.5%, top 1.1%, flat 2% at 1.25 times | partition 0.31% at 118.44 mW; top 0.82% on VDD and VSS at 498.0 mW; flat 1.44% and 1.23% (1.80% and 1.53% at 1.25 times) | sign-off runs, `make check-flat-ir` |
+| static IR drop, peak-workload power | partition 0.5%, top 1.1%, flat 2% at 1.25 times | partition 0.31% at 118.44 mW; top 0.83% at 499.6 mW; flat 1.44% and 1.24% (1.80% and 1.55% at 1.25 times) | sign-off runs, `make check-flat-ir` |
 | electrical limits | met | both levels pass | sign-off runs |
-| global Metal2 density | 35% at least | 35.37% of the die with fill (33.98% in the clean-checkout run, before the top's fill was changed) | KLayout count of the final GDS, sign-off `drc` |
-| antenna, DRC, LVS | clean, no waivers | partition passes; top: antenna and LVS pass, DRC passes with the fill of `0f41b8d` (release run in the working build) and failed M2.j in the clean-checkout run; the stricter antenna reading of the merged top flags no marker | sign-off runs, `make antenna-strict-top` |
+| global Metal2 density | 35% at least | 35.37% of the die with fill | the kit's density table in `make drc-top`, sign-off `drc` |
+| antenna, DRC, LVS | clean, no waivers | both levels pass; the stricter antenna reading of the merged top flags no marker | sign-off runs, `make antenna-strict-top` |
 | decap | 4% of cell area a partition | 4.42% | `make check-die` |
 | spare gates and scan flops | 1% of instances, within 150 um | 2.15%, 149.85 um | `make check-die` |
 | coverage, lines and branches | 90% | pass on both levels | sign-off runs |
@@ -64,7 +61,7 @@ recorded sign-off figures.
 | MBIST on the final netlist | passes | STATUS 0xA, MBIST_FAIL 0, at zero delay and with the layout's delays at the fast and slow corners | `make check-mbist-netlist check-mbist-netlist-timed` |
 | four-state reset run | no unknown after reset | passes on the RTL and on the final netlists | `make check-four-state-netlist` |
 | equivalence of the routed netlists | proved | both levels equivalent | `make equiv-partition equiv-top` |
-| hand-off timing model | optimism within the uncertainty | worst setup +0.013 ns, hold +0.034 ns at the slow corner | `make check-model` |
+| hand-off timing model | optimism within the uncertainty | worst setup +0.009 ns, hold +0.020 ns; with an `sg13g2_buf_4` on every input +0.004 ns and +0.018 ns (slow corner) | `make check-model` |
 | hand-off GDS and LEF | one definition a cell; pins as in the GDS | pass | `make check-gds-cells check-handoff-lef` |
 
 ## Status
@@ -85,7 +82,7 @@ Closed:
   up every driver above 90% of its limit at sign-off's scale; it cured the
   one net over its capacitance limit, so `signoff/pending` is empty
   (`runs/2026-12-24-closure.rst`);
-- the flat skew, 0.575 ns: the top's register trees are built per spine
+- the flat skew, 0.582 ns: the top's register trees are built per spine
   strip so that no cluster spans a memory, and the clock gates are trimmed
   on the extracted wires after routing (`runs/2026-12-24-closure.rst`,
   `doc/floorplan.rst`);
@@ -103,39 +100,43 @@ Closed:
   and slow corners, and the four-state run of the final netlist, each with
   a fault target that fails (`tests/README.rst`);
 - the walk-request mutant of the trigger is now caught by the bench
-  (`runs/2026-12-24-mutant-tests.rst`).
+  (`runs/2026-12-24-mutant-tests.rst`);
+- every port's buffer stands at its pin, so the views' pin capacitance is
+  a buffer's input and a short wire, and `make check-model` holds the
+  views to the uncertainty with a board driver on every input too; the
+  capture memory now leads its collar by 0.29 ns, near the plan's 0.3 ns
+  (`runs/2026-12-25-port-buffers.rst`);
+- CI stops at the top's final netlist, without the GDS fill.
 
 Open, or listed:
-- `make signoff` from a clean checkout of release 1.0 (`0f41b8d`) has not
-  been run; the clean-checkout run of `6a0358c` passed the partition and
-  every own check and failed the top only on M2.j, which the fill of
-  `0f41b8d` cures in the working build's release run;
-- the kit's decks beyond sign-off: `make antenna-strict-top` ran on the
-  layout before the fill change and flags 0 markers; `make drc-top` and
-  `make drc-extra-top` were started on that layout and stopped unfinished
-  to free the cores for the top's release run, so their last complete
-  figures are those of the `dd990cf` layout, which flagged markers only
-  inside the kit's own memory layout (`runs/2026-12-24-kit-decks.rst`);
-- the hand-off views' input hold reads up to 0.099 ns optimistic at the
-  slow corner with a board's `sg13g2_buf_4` driving `scan_in`, because the
-  view keeps the whole wire capacitance on the pin; this is recorded in the
-  integration guide, not fixed;
+- the kit's decks beyond sign-off, run on the final merged top GDS
+  (`runs/2026-12-25-kit-decks.rst`): the stricter antenna reading flags
+  no marker; the main rules flag only the 10,240 off-grid Metal1 pin
+  shapes that earlier runs traced to the kit's memory GDS; the extra
+  rules flag six M2.c1 markers, all on the same two Via1 cuts of the kit's
+  own row decoder inside the two-port memory; the design may not change
+  the kit's memory layout, so these stay open; neither deck ran on the
+  partition alone;
+- one input, `sample_tvalid[3]`, keeps 708 um of wire on its pin, since
+  the setup repair after the clock tree moved its buffer to its loads; its
+  pin reads 0.155 pF, and the model check passes on it;
 - seven mutants of the two draws survive the bench, though both draws pass
   their limits at both levels; their reasons are in
   `runs/2026-12-24-mutant-tests.rst`;
 - the design has about 190,000 cells, against the specification's estimate
   of 118,000, because `LANES` stays at 2; each level stays inside its own
   cell limit (`doc/physical.rst`, cell count and lanes);
-- after the gate trim the capture memory leads its collar by 0.17 ns, not
-  the 0.3 ns of the plan, since its collar's registers sit behind the
-  trimmed gate; its read path meets timing in sign-off;
 - flat setup holds +0.069 ns, on paths inside the partitions' ports that
   the top's clock does not move;
+- the partition's own Metal2 holds 35.27% with its fill, barely above the
+  kit's 35% minimum; the whole die holds 35.37%;
 - CI (`make check`) builds both levels through detailed routing and the
   top to its final database and netlist, and runs the function sign-off
   groups and the early checks, but not the top's GDS merge and fill (about
   10 minutes), the whole sign-off, the timed gate-level runs or the hand-off
-  checks, to stay near 30 minutes; `make signoff` runs them all.
+  checks, to stay near 30 minutes; `make signoff` runs them all;
+- the sign-off command's lock comparison reads N/A in a checkout outside
+  the project's own folder, as in the clean-checkout run.
 
 ## Using the repository
 
@@ -160,6 +161,8 @@ lists with their versions and the steps they run.
 | `make drc-top` | the kit's DRC deck on the merged top GDS, about 50 minutes |
 | `make antenna-strict-top` | the kit's antenna deck on the merged top GDS, with a diode counted only on the layers that join it to the gate, about 25 minutes |
 | `make drc-extra-top` | the kit's extra rules (its maximal deck) on the merged top GDS, about 2 hours on one core |
+| `make report-port-wires` | how far each port's net reaches into the die (for the run records) |
+| `make report-tap-currents` | the current into each supply tap, after `make check-flat-ir` |
 | `make grid-trial-top` | a quick drop trial of the top's grid with a fixed power in each partition (`runs/2026-12-24-supply-grid.rst`) |
 
 Each own check has a target that feeds it a bad input and must fail:
