@@ -323,8 +323,9 @@ capture memory stands 0.29 ns and the event FIFO 0.31 ns ahead of its
 collar. These figures come from the routed top with the partition's views
 (``build/flux_readout/route/clock.txt``). ``make check-flat-timing`` reads
 both netlists with their extracted wires and gives 4.394 ns of insertion
-and 0.582 ns of skew on late arrivals (``runs/2026-12-25-port-buffers.rst``;
-the skew trials are in ``runs/2026-12-24-closure.rst``).
+and 0.582 ns of skew on late arrivals (run record Port buffers at the
+pins; the skew trials are in the run record Closure on the new die:
+partition loads and flat skew, section Flat skew).
 
 Routing and fill
 ----------------
