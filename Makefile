@@ -242,3 +242,4 @@ include scripts/handoff.mk
 include scripts/layout_checks.mk
 include tests/gate_checks.mk
 include tools/equivalence.mk
+include scripts/eco.mk

@@ -364,6 +364,11 @@ the pointer.
      - 16
      - ENABLE
      - 0
+   * - 0x04
+     - ``TRIGGER``
+     - 17
+     - POLARITY, 1 fires below THRESHOLD (from release 1.1)
+     - 0
    * - 0x08
      - ``RECORD``
      - 7:0
@@ -382,9 +387,15 @@ the pointer.
      - 0
 
 Change ``RAMP`` and ``RECORD`` only while no record is open, to keep a
-record's sums consistent. A read of ``PERIOD_LO`` also latches the high
-part, which the next read of ``PERIOD_HI`` returns, so read the low word
-first.
+record's sums consistent. ``TRIGGER.POLARITY`` (from release 1.1) can be
+changed at any time, also while records are open and during the clear walk
+after a reset or an MBIST run. The polarity enters only the decision to open a
+record, so an open record is fitted and closed as before. Every trigger
+decision made after the write's APB transfer has completed uses the new value,
+and a decision made during the transfer can use either. In release 1.0, bit 17
+reads as 0 and a write to it is ignored. A read of ``PERIOD_LO`` also latches
+the high part, which the next read of ``PERIOD_HI`` returns, so read the low
+word first.
 
 A write to the sums window is ignored, and a read of lane 1 at
 ``LANES`` = 1 returns 0, both without an error. During MBIST a sum read is

@@ -162,6 +162,14 @@ sext16(U - h1), a 16-bit wrapped difference, is at least
 ``TRIGGER.THRESHOLD`` (signed 16-bit). If it does not fire, ``H`` shifts to
 {h2, h1, h0, U} and the count rises by one.
 
+From release 1.1, ``TRIGGER.POLARITY`` selects the sign of the pulses. At 0
+the trigger fires as above. At 1 it fires where the slope is below
+``TRIGGER.THRESHOLD``, strictly, which catches pulses that fall in flux, as
+from a SQUID coupled with the opposite sign. The enable, the four-sample
+rule, the baseline and the record fit are the same at either polarity, so
+the energy and arrival time of a falling pulse come out with its sign. A
+slope equal to the threshold fires at polarity 0 and not at 1.
+
 When it fires, a record opens with ``U`` as tap 0. The baseline is
 b = (h0 + h1 + h2 + h3) >>> 3, a signed 15-bit number, formed from the
 signed 16-bit words in 18 bits. The trigger state becomes T = {1, b}.
