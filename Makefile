@@ -243,3 +243,4 @@ include scripts/layout_checks.mk
 include tests/gate_checks.mk
 include tools/equivalence.mk
 include scripts/eco.mk
+include scripts/eco_top.mk

@@ -1,0 +1,374 @@
+# Trigger polarity ECO on the routed partition
+
+read_db $::env(DATABASE)
+source $::env(PLAN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(REPORT) w]
+
+proc note {text} {
+  puts "eco: $text"
+  puts $::report $text
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc find_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc microns {value} {
+  format %.1f [expr {$value / double($::dbu)}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  error "eco: [$inst getName] has no output"
+}
+
+# Collect the free spares by kind
+# A spare is free while its output drives nothing.
+set free [dict create]
+set spare_count [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[0-9]+_[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set kind [[$inst getMaster] getName]
+  dict incr spare_count $kind
+  set net [[output_iterm $inst] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    dict lappend free $kind $inst
+  }
+}
+dict for {kind count} $spare_count {
+  note [format "%-18s %3d spares, %3d free" $kind $count [llength [dict get $free $kind]]]
+}
+
+# Take the free spare of a kind nearest to a point
+set used {}
+proc take_spare {kind point role} {
+  lassign $point x y
+  set best NULL
+  set best_distance inf
+  foreach inst [dict get $::free $kind] {
+    lassign [centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no free $kind for the $role"
+  }
+  dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
+  lappend ::used [list $best $role]
+  note "$role: [$best getName] ($kind) at ([microns [lindex [centre $best] 0]], [microns [lindex [centre $best] 1]]),\
+    [microns $best_distance] um from its anchor"
+  return $best
+}
+
+proc midpoint {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+# Nets and cells of the plan
+set decision [find_net $decision_net]
+set decision_driver [[$decision getFirstOutput] getInst]
+set decision_sinks [lmap load $decision_loads {find_iterm [find_inst [lindex $load 0]] [lindex $load 1]}]
+set qualifier [find_net $qualifier_net]
+set term [find_net $read_term]
+set term_sinks [lmap load $read_term_loads {find_iterm [find_inst [lindex $load 0]] [lindex $load 1]}]
+set enable_flop [find_inst $reset_flop]
+
+# Choose the spares, those on the trigger decision first
+set decision_point [midpoint [concat [list $decision_driver] [lmap iterm $decision_sinks {$iterm getInst}]]]
+set inversion [take_spare sg13g2_mux2_2 $decision_point "decision select"]
+if {$qualifier_sense eq "inverted"} {
+  set polarity_inverter [take_spare sg13g2_inv_4 [centre $inversion] "polarity inverter"]
+  set flip [take_spare sg13g2_nor2_2 [centre $inversion] "flip gate"]
+  set keep [take_spare sg13g2_or2_2 [centre $inversion] "keep gate"]
+} else {
+  set flip [take_spare sg13g2_and2_2 [centre $inversion] "flip gate"]
+  set keep [take_spare sg13g2_nand2_2 [centre $inversion] "keep gate"]
+}
+set register [take_spare sg13g2_sdfrbpq_1 [centre $enable_flop] "polarity register"]
+set hold [take_spare sg13g2_mux2_2 [centre $register] "hold mux"]
+set term_load [[lindex $term_sinks 0] getInst]
+if {$read_term_sense eq "inverted"} {
+  set mask [take_spare sg13g2_nand2_2 [centre $term_load] "read mask"]
+  set merge [take_spare sg13g2_and2_2 [centre $term_load] "read merge"]
+} else {
+  set mask [take_spare sg13g2_and2_2 [centre $term_load] "read mask"]
+  set merge [take_spare sg13g2_or2_2 [centre $term_load] "read merge"]
+}
+
+# Take the copy of the write enable nearest to the mux
+set best_distance inf
+lassign [centre $hold] mx my
+foreach item $write_enables {
+  lassign $item name sense
+  set net [find_net $name]
+  lassign [centre [[$net getFirstOutput] getInst]] dx dy
+  set distance [expr {abs($dx - $mx) + abs($dy - $my)}]
+  if {$distance < $best_distance} {
+    set best_distance $distance
+    set enable $net
+    set enable_sense $sense
+  }
+}
+note "write enable: [$enable getName] ($enable_sense), driver [microns $best_distance] um from the hold mux"
+
+# Take the reset of the partition register flop nearest to the polarity register
+set best_distance inf
+lassign [centre $register] rx ry
+foreach inst [$block getInsts] {
+  if {![string match "u_partition_config.*" [$inst getName]] || [[$inst getMaster] getName] ni \
+    {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbpq_4}} {
+    continue
+  }
+  lassign [centre $inst] fx fy
+  set distance [expr {abs($fx - $rx) + abs($fy - $ry)}]
+  if {$distance < $best_distance} {
+    set best_distance $distance
+    set reset [[find_iterm $inst RESET_B] getNet]
+    set reset_flop_used $inst
+  }
+}
+note "reset: [$reset getName] from [$reset_flop_used getName], [microns $best_distance] um from the polarity register"
+
+# Count what changes from here on
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+# Move a pin to a net, noting both nets
+proc attach {inst pin net} {
+  set iterm [find_iterm $inst $pin]
+  set old [$iterm getNet]
+  touch $old
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    error "eco: net $name exists already"
+  }
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+# Remove the metal fill, which is laid again after routing
+set fills [$block getFills]
+foreach fill $fills {
+  odb::dbFill_destroy $fill
+}
+note "metal fill removed: [llength $fills] shapes"
+
+# Route on the partition's layers and settings
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source flow/flux_partition/fastroute.tcl
+global_route -start_incremental
+
+# Release the used spares for rewiring
+foreach item $used {
+  [lindex $item 0] setDoNotTouch 0
+}
+
+# Polarity register and its hold mux
+set polarity [new_net u_partition_config.trigger_polarity]
+set next [new_net eco_polarity_next]
+set write_data_net [find_net $write_data]
+attach $register Q $polarity
+attach $register D $next
+attach $register RESET_B $reset
+attach $hold X $next
+attach $hold S $enable
+if {$enable_sense eq "true"} {
+  attach $hold A0 $polarity
+  attach $hold A1 $write_data_net
+} else {
+  attach $hold A0 $write_data_net
+  attach $hold A1 $polarity
+}
+
+# Flip the trigger decision where the polarity is set and the trigger is qualified
+# The decision is the qualifier Q and the compare C, and the new one is Q
+# and (C XOR P), which is the decision XOR (P and Q). The flip P and Q is
+# early, so the late decision selects between the flip and its inverse in a
+# mux, and the mux drives the decision's loads. The way to the spares and
+# back is the longest wire of the path, so both nets keep six times the
+# spacing, which cuts their coupling capacitance.
+set flipped [new_net eco_trigger_flip]
+set kept [new_net eco_trigger_keep]
+set decided [new_net eco_trigger_decision]
+if {$qualifier_sense eq "inverted"} {
+  set polarity_low [new_net eco_polarity_n]
+  attach $polarity_inverter A $polarity
+  attach $polarity_inverter Y $polarity_low
+  attach $flip A $polarity_low
+  attach $flip B $qualifier
+  attach $flip Y $flipped
+  attach $keep A $polarity_low
+  attach $keep B $qualifier
+  attach $keep X $kept
+} else {
+  attach $flip A $polarity
+  attach $flip B $qualifier
+  attach $flip X $flipped
+  attach $keep A $polarity
+  attach $keep B $qualifier
+  attach $keep Y $kept
+}
+foreach iterm $decision_sinks {
+  attach [$iterm getInst] [[$iterm getMTerm] getName] $decided
+}
+attach $inversion S $decision
+attach $inversion A0 $flipped
+attach $inversion A1 $kept
+attach $inversion X $decided
+create_ndr -name eco_spaced -spacing *6
+assign_ndr -ndr eco_spaced -net [$decision getName]
+assign_ndr -ndr eco_spaced -net [$decided getName]
+
+# Stitch the polarity register into the scan chain ahead of trigger_enable
+# The chain grows by one, and the register is loaded and seen by scan as
+# every other register is.
+set scan_enable [[find_iterm $enable_flop SCE] getNet]
+set scan_data [[find_iterm $enable_flop SCD] getNet]
+attach $register SCE $scan_enable
+attach $register SCD $scan_data
+attach $enable_flop SCD $polarity
+note "scan: [$register getName] stitched ahead of [$enable_flop getName], shift enable [$scan_enable getName]"
+
+# Return the polarity on a read of TRIGGER
+set masked [new_net eco_read_mask]
+set merged [new_net eco_read_term]
+set select [find_net $read_select]
+attach $mask A $polarity
+attach $mask B $select
+attach $mask [[[output_iterm $mask] getMTerm] getName] $masked
+foreach iterm $term_sinks {
+  set inst [$iterm getInst]
+  attach $inst [[$iterm getMTerm] getName] $merged
+}
+attach $merge A $term
+attach $merge B $masked
+attach $merge [[[output_iterm $merge] getMTerm] getName] $merged
+
+foreach item $used {
+  [lindex $item 0] setDoNotTouch 1
+}
+
+# Route the touched nets again
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+note "[dict size $touched] nets touched, [llength [lsort -unique [lmap item $used {lindex $item 0}]]] spares used,\
+  $rerouted wires removed: [lsort [dict keys $touched]]"
+global_route -end_incremental
+detailed_route -output_drc $::env(WORK)/route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer Metal2 -top_routing_layer Metal5
+set antennas [check_antennas]
+note "antenna check after the route: $antennas nets in violation"
+if {$antennas} {
+  error "eco: the rerouted nets break the antenna rule, and no diode may be added"
+}
+
+# Lay the metal fill again, as the final stage of the release did
+density_fill -rules flow/flux_partition/fill.json
+note "metal fill laid: [llength [$block getFills]] shapes"
+
+# Check that the spares' placement and the cells are unchanged
+check_placement
+set cells 0
+foreach inst [$block getInsts] {
+  incr cells
+}
+note "cells after the change: $cells"
+# Write the partition's chains with the polarity register in place
+set listing [open $::env(CHAINS)]
+set chains [dict create]
+foreach line [split [read $listing] \n] {
+  if {[regexp {^\s*(\d+)\s+(\d+)\s+(\S+)\s*$} $line -> chain position cell]} {
+    dict set chains $chain $position $cell
+  }
+}
+close $listing
+set stitched 0
+set output [open $::env(CHAINS_OUTPUT) w]
+puts $output "# Scan chains of release 1.1: release 1.0's stitch with the polarity register ahead of trigger_enable"
+foreach chain [lsort -integer [dict keys $chains]] {
+  set cells {}
+  foreach position [lsort -integer [dict keys [dict get $chains $chain]]] {
+    set cell [dict get $chains $chain $position]
+    if {$cell eq [$enable_flop getName]} {
+      lappend cells [$register getName]
+      incr stitched
+    }
+    lappend cells $cell
+  }
+  set position 0
+  foreach cell $cells {
+    puts $output "$chain $position $cell"
+    incr position
+  }
+}
+close $output
+if {$stitched != 1} {
+  error "eco: [$enable_flop getName] stands $stitched times in the chain listing $::env(CHAINS)"
+}
+note "scan: chain listing written with [$register getName] ahead of [$enable_flop getName]"
+
+close $report
+write_db $::env(OUTPUT)
