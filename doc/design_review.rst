@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 reading concrete cases through it and recomputing its budgets. A second
-reading added cases 12 to 15. Each row gives the failing case, its severity,
-the fix now in the specification, and the bench run (``+test=NAME``) or flow
-run that covers it.
+reading added cases 12 to 15. The plan of the release 1.1 ECO was read the
+same way and added cases 21 to 24. Each row gives the failing case, its
+severity, the fix now in the specification, and the bench run
+(``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +187,95 @@ from the southwest corner and the supply through it.
      - low
      - The floorplan and physical design documents are corrected.
      - ``make check-floorplan-top``
+
+Release 1.1 trigger polarity ECO
+--------------------------------
+
+The ECO plan was read on the routed partition of release 1.0. The plan's
+connections were made in a copy of the final database and timed with the
+release's extracted wires, with the new wire taken as its Manhattan length
+at 0.2 fF/um. The same connections were made in a copy of the final netlist
+and checked for equivalence against the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The lane 0 trigger decision at the slow corner, where the slope
+       compare settles last (``slot`` through ``_78057_``, ``_78058_`` and
+       ``_78059_`` to ``lane_fire[0]``), has 0.584 ns of slack in release
+       1.0. With the exclusive OR in the nearest spare cluster, 65 um from
+       the compare and 74 um from its load, the ``a21oi_1`` compare slows
+       from 0.102 to 0.266 ns and the exclusive OR adds 0.433 ns, so the
+       path ends at -0.018 ns before the router adds any detour (-0.174 ns
+       with the capacitance scaled by 1.12). A ``mux2_2`` with the compare
+       on its select, from the next cluster, gives -0.129 ns.
+     - high
+     - Open. The patch was timed after routing in eight forms (ECO
+       document, Timing). The decision's own gate now stays in place, the
+       flip happens behind it in a mux that the decision selects, and the
+       two long nets take six times the spacing. The best form still misses
+       setup by a few picoseconds, so the change cannot be closed from the
+       spares. Taking time at the capture end would move ``lane_fire``
+       to another clock leaf, which a metal-only change of a frozen clock
+       tree does not allow.
+     - partition sign-off slack, ``func`` at the slow corner;
+       ``+test=polarity`` on the final netlist
+   * - 22
+     - A capture pattern of release 1.0 that takes a trigger decision or a
+       read of ``TRIGGER``. The polarity register is out of the chains but
+       clocked in shift with SCE low, so it loads ``wdata_q[17]`` whenever
+       the shifted state raises the write enable. In capture it then holds
+       a value that the pattern does not know, and at 1 it inverts
+       ``lane_fire`` and sets read data bit 17. A tool that takes the
+       register as unknown also loses the 135 cells of the slope compare
+       whose only path to a register runs through the exclusive OR. The
+       plan lists neither.
+     - medium
+     - Done. The sentence that release 1.0 patterns still apply is
+       removed. The spare register is stitched into the chain ahead of
+       ``trigger_enable`` (SCE on that flop's scan enable, SCD from its scan
+       input, Q to its SCD), which is metal only and makes that chain one
+       flop longer. The ECO writes the new chain listing. Capture patterns
+       are generated again for release 1.1.
+     - ``make check-scan-shift``; sign-off slack in ``scan_shift`` at the
+       fast corner
+   * - 23
+     - The threshold boundaries. At ``THRESHOLD`` = 0x8000, polarity 0
+       fires at every sample after the hold-off and polarity 1 never fires.
+       At 0x7FFF, polarity 0 fires only at a slope of 0x7FFF and polarity 1
+       at every other slope. A slope equal to ``THRESHOLD`` fires only at
+       polarity 0, and ``THRESHOLD`` - 1 only at polarity 1. U = 0x7FFF
+       after h1 = 0x8000 gives a slope of -1, which fires at polarity 1
+       with ``THRESHOLD`` = 0. The exclusive OR on the inverted compare
+       gives NOR(``_39108_``, not-above XOR P) = enable and (above XOR P).
+     - low
+     - None needed. The netlist with the plan's five cells connected is
+       proved equivalent to the patched RTL in functional mode. The checker
+       matches registers by behaviour, so the spare register's name does
+       not matter. A copy with the hold mux's select on the inverted write
+       enable fails at ``cfg_rdata[17]``, so the check does see such faults.
+       The read select leaves out the request, but read data bit 17 loads
+       in the idle state only on an accepted access, so the new term reaches
+       it only on a read of ``TRIGGER``.
+     - ``+test=polarity``; ``make equiv-partition`` on the ECO database
+   * - 24
+     - A write of ``POLARITY`` to the spare register, 161 um from
+       ``wdata_q[17]``, with the core clock arriving at two different
+       leaves. The polarity net runs about 700 um to the read mask.
+     - low
+     - None needed. The register sits on an ungated core clock leaf of the
+       same branch as ``wdata_q[17]`` and resets with ``trigger_enable``.
+       Hold into it is +0.349 ns at the fast corner and recovery +3.59 ns
+       at the slow corner. The polarity net carries 0.171 pF against the
+       flop's 0.3 pF limit, with 0.98 ns of slew, and read data bit 17
+       keeps +1.26 ns of setup slack. The register changes at the same edge
+       as the acknowledge, so every decision after the APB transfer uses
+       the new value, as the interface document says.
+     - partition sign-off slack and electrical checks; ``+test=polarity``

@@ -1,0 +1,210 @@
+Release 1.1: trigger polarity ECO
+=================================
+
+Release 1.1 adds ``TRIGGER.POLARITY`` (bit 17 of partition offset 0x04,
+reset 0) to every partition, so that the slope trigger can catch pulses
+that fall in flux. It is built as a metal-only ECO on the routed partition
+of release 1.0. The change is made from the spare cells that the partition
+already holds, and no cell is added, removed, moved or resized. The top is
+not laid out again: it takes the new partition's GDS, abstract and timing
+views in all four places.
+
+Function
+--------
+
+At ``POLARITY`` = 0 the partition behaves exactly as release 1.0. At 1 the
+trigger fires where the slope sext16(U - h1) is below ``TRIGGER.THRESHOLD``,
+strictly. The enable, the four-sample rule, the baseline, the record fit,
+the energy and the arrival time are unchanged (Slope trigger in the
+specification, Partition registers in the interface document). The RTL
+change is one register in ``partition_config`` and an exclusive OR on the
+compare in ``trigger_fit``:
+
+.. code-block:: systemverilog
+
+   assign slope_above = $signed(slope) >= $signed(trigger_threshold);
+   assign fire = trigger_enable && !decide_trigger[15]
+              && decide_trigger[14:12] >= 3'd4
+              && (slope_above ^ trigger_polarity);
+
+The sources of release 1.0 stay as they are. The RTL, bench and model
+changes are patches in ``eco/``, and ``make eco-source`` applies them to a
+copy under ``build/eco/src/``.
+
+Gate-level patch
+----------------
+
+The patch is taken from the routed netlist of release 1.0. The nets are
+found by their function, not by name, because synthesis and repair name
+them freely. ``flow/flux_partition_eco/find_nets.py`` simulates the input
+cones of the ``lane_fire`` registers, of ``trigger_enable`` and of read data
+bits 16 and 17 with random register values, and picks the nets whose values
+equal the reference functions below. It then simulates the patched cones
+against the patched function before it writes the plan.
+
+.. list-table:: Nets that the patch uses
+   :header-rows: 1
+
+   * - Net
+     - Function
+   * - decision
+     - the trigger decision of release 1.0 (enable, four samples seen, no
+       open record and the slope compare), in the cone of ``lane_fire``
+   * - qualifier
+     - enable, four samples seen and no open record, or its inverse
+   * - write enable
+     - a write of ``TRIGGER`` being accepted (the enable of
+       ``trigger_threshold`` and ``trigger_enable``)
+   * - write data
+     - ``wdata_q[17]``, the held write data
+   * - read select
+     - the state machine idle, a named register at offset 0x04 and a read,
+       which selects ``TRIGGER`` into the read data
+   * - read data term
+     - the data term of ``cfg_rdata[17]``, or its inverse, which the flop
+       loads whenever it loads; it is 0 on a read of ``TRIGGER``
+   * - reset
+     - the reset of the nearest ``partition_config`` register
+
+With the qualifier Q and the compare C, the decision is Q and C, and the
+new decision is Q and (C XOR P) = decision XOR (P and Q). The flip P and Q
+is early, so the late decision selects between the flip and its inverse
+in a mux, and the mux drives the decision's old loads. The decision is
+not inverted on its own gate, because the compare settles last in the
+partition's trigger unit, and the nearest spare cluster lies about 70 um
+away. Eight spare cells carry the new function:
+
+.. list-table:: Spare cells of the patch
+   :header-rows: 1
+
+   * - Role
+     - Spare cell
+     - Connections
+   * - decision select
+     - ``sg13g2_mux2_2``
+     - S on the decision, A0 on the flip, A1 on its inverse, X to the
+       decision's loads
+   * - polarity inverter
+     - ``sg13g2_inv_4``
+     - ``trigger_polarity`` in
+   * - flip gate
+     - ``sg13g2_nor2_2``
+     - the inverted polarity and the inverted qualifier, giving P and Q
+   * - keep gate
+     - ``sg13g2_or2_2``
+     - the same inputs, giving the inverse of the flip
+   * - polarity register
+     - ``sg13g2_sdfrbpq_1``
+     - D from the hold mux, Q is ``trigger_polarity``, RESET_B on the reset
+       of the nearest partition register, CLK on the core clock tree as
+       placed, SCE and SCD in the scan chain ahead of ``trigger_enable``
+   * - hold mux
+     - ``sg13g2_mux2_2``
+     - S on the write enable, A1 on the write data, A0 on the register's Q
+       (A0 and A1 swap where the nearest copy of the enable is inverted)
+   * - read mask
+     - ``sg13g2_nand2_2``
+     - ``trigger_polarity`` and the read select
+   * - read merge
+     - ``sg13g2_and2_2``
+     - the inverted read data term and the read mask, to the term's loads
+
+Where the qualifier is found in true form, the flip gate is an
+``sg13g2_and2_2`` and the keep gate an ``sg13g2_nand2_2``. Where the data
+term is found in true form, the mask is an ``sg13g2_and2_2`` and the merge
+an ``sg13g2_or2_2``. The spares on the decision are chosen first, each the
+nearest free spare of its kind to the decision's gate and loads. The
+register is the nearest to ``trigger_enable``, the hold mux the nearest
+left to the register, and the read cells the nearest to the load of the
+data term. A spare is free while its output drives nothing.
+
+The decision path is the slowest of the change. The two nets between the
+decision's gate, the spares and the decision's loads are routed with six
+times the minimum spacing, which lowers their coupling capacitance. Even so
+the path misses setup at the slow corner by about 0.02 ns (Timing, below).
+
+The spare register is clocked from a leaf of the ungated core clock tree,
+as is ``partition_config``, so the polarity register is written in the same
+cycle as ``trigger_threshold`` and ``trigger_enable``. It resets with them,
+so a core reset clears ``POLARITY``. MBIST leaves the register alone, as it
+leaves the other partition registers.
+
+Scan
+----
+
+The polarity register is stitched into the partition's chain ahead of
+``trigger_enable``: its SCE takes that flop's scan enable, its SCD that
+flop's scan input, and its Q drives that flop's SCD. The chain grows by one
+register, and the ECO writes the new chain listing. Because the chain
+lengths change, the scan patterns of release 1.0 do not apply to release
+1.1 and must be generated again. The register is loaded and observed by
+scan like every other register, so the new logic is tested by scan as the
+rest of the partition is.
+
+Spare rule
+----------
+
+The partition holds 104 spare clusters of eleven cells each, and every
+point of the core lies within 150 um of a cluster. The ECO takes eight
+cells from three clusters, which keep their other cells, so the rule on
+spare gates still holds. The run record gives, for each kind that the ECO
+used, the cells used and left, and the farthest point of the core from a
+free spare of that kind.
+
+Layout
+------
+
+``flow/flux_partition_eco/polarity.tcl`` runs on the final database of
+release 1.0. It removes the metal fill, reconnects the spare pins and the
+cut nets, removes the wires of every net whose pins changed or that takes
+the wide spacing, routes those nets again (global route in incremental
+mode, then detailed route on Metal2 to Metal5) and fills the metal again. Cells, filler and decap cells and the
+clock tree keep their places, and the base layers do not change.
+
+Timing
+------
+
+In release 1.0 the trigger decision is the partition's slowest trigger
+path: the slope compare settles about 6.6 ns after the clock, and the path
+into ``lane_fire`` has about 0.58 ns of slack at the slow corner. The
+nearest spare cluster lies about 70 um from the decision's gate and loads,
+so any patch takes the late signal there and back. Each form below was
+routed and timed at the slow corner with the partition's own timing
+script. The figure is the setup slack into ``lane_fire[0]``.
+
+.. list-table:: Forms of the decision patch
+   :header-rows: 1
+
+   * - Form
+     - Setup slack
+   * - exclusive OR on the compare, ahead of the decision's gate
+     - -0.155 ns
+   * - exclusive OR on the decision, behind its gate
+     - -0.140 ns
+   * - mux selected by the decision, between the flip and its inverse
+     - -0.061 ns
+   * - mux selected by the flip, with the decision inverted in a spare
+     - -0.129 ns
+   * - mux selected by the decision, both long nets at three times the
+       spacing
+     - -0.037 ns
+   * - the same at six times the spacing (the script's form)
+     - -0.022 ns
+   * - mux selected by the compare, the decision's gate left out
+     - -0.088 ns
+   * - the script's form, and twice the spacing on the two nets of the
+       compare's cone of the widest span
+     - -0.003 ns
+   * - the same on the six nets of the widest span
+     - -0.020 ns
+   * - the same on the twelve nets of the widest span
+     - -0.255 ns (detours on the rerouted nets)
+   * - six times the spacing on every net of the compare's cone over 60 um
+     - -1.227 ns (a detour of 0.30 pF on one net)
+
+No form meets setup, so release 1.1 cannot be closed from the spares of
+this partition. Spacing more nets of the cone moves the figure by the
+router's detours as much as by the lower coupling, and the nets of the
+widest span are not those of the slowest path, so those forms are not
+kept. The script keeps the form with the two long nets at six times the
+spacing, and the miss stands open.
