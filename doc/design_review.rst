@@ -217,14 +217,12 @@ and checked for equivalence against the patched RTL.
        with the capacitance scaled by 1.12). A ``mux2_2`` with the compare
        on its select, from the next cluster, gives -0.129 ns.
      - high
-     - Open. The patch was timed after routing in eight forms (ECO
-       document, Timing). The decision's own gate now stays in place, the
-       flip happens behind it in a mux that the decision selects, and the
-       two long nets take six times the spacing. The best form still misses
-       setup by a few picoseconds, so the change cannot be closed from the
-       spares. Taking time at the capture end would move ``lane_fire``
-       to another clock leaf, which a metal-only change of a frozen clock
-       tree does not allow.
+     - Done. Every form that takes the decision to a spare and back
+       missed setup, by 3 to 155 ps after routing (ECO document, Timing).
+       The flip now sits beside the decision's loads, in an exclusive OR of
+       the partition's own logic with over 0.8 ns of slack, whose function
+       moves to the spare exclusive OR. The decision path then has +0.172
+       ns at the slow corner.
      - partition sign-off slack, ``func`` at the slow corner;
        ``+test=polarity`` on the final netlist
    * - 22

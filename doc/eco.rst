@@ -68,60 +68,57 @@ against the patched function before it writes the plan.
 
 With the qualifier Q and the compare C, the decision is Q and C, and the
 new decision is Q and (C XOR P) = decision XOR (P and Q). The flip P and Q
-is early, so the late decision selects between the flip and its inverse
-in a mux, and the mux drives the decision's old loads. The decision is
-not inverted on its own gate, because the compare settles last in the
-partition's trigger unit, and the nearest spare cluster lies about 70 um
-away. Eight spare cells carry the new function:
+is early, but the decision settles last in the partition's trigger unit,
+and the nearest spare cluster lies about 70 um from the decision's gate and
+loads. Every form that took the decision to the spares and back missed
+setup (Timing, below). So the exclusive OR sits beside the decision's
+loads: the nearest ``sg13g2_xor2_1`` of the partition's own logic there
+with a single load and at least 0.8 ns of setup slack at its output (the
+host) takes the flip, and its own function moves to a spare exclusive OR.
+The host keeps its place and size, so only its connections change. Seven
+spare cells carry the new function:
 
-.. list-table:: Spare cells of the patch
+.. list-table:: Cells of the patch
    :header-rows: 1
 
    * - Role
-     - Spare cell
+     - Cell
      - Connections
-   * - decision select
-     - ``sg13g2_mux2_2``
-     - S on the decision, A0 on the flip, A1 on its inverse, X to the
-       decision's loads
+   * - decision flip
+     - the host (``sg13g2_xor2_1``)
+     - A on the decision, B on the flip, X to the decision's loads
+   * - relocated exclusive OR
+     - spare ``sg13g2_xor2_1``
+     - the host's own inputs and output
    * - polarity inverter
-     - ``sg13g2_inv_4``
+     - spare ``sg13g2_inv_4``
      - ``trigger_polarity`` in
    * - flip gate
-     - ``sg13g2_nor2_2``
+     - spare ``sg13g2_nor2_2``
      - the inverted polarity and the inverted qualifier, giving P and Q
-   * - keep gate
-     - ``sg13g2_or2_2``
-     - the same inputs, giving the inverse of the flip
    * - polarity register
-     - ``sg13g2_sdfrbpq_1``
+     - spare ``sg13g2_sdfrbpq_1``
      - D from the hold mux, Q is ``trigger_polarity``, RESET_B on the reset
        of the nearest partition register, CLK on the core clock tree as
        placed, SCE and SCD in the scan chain ahead of ``trigger_enable``
    * - hold mux
-     - ``sg13g2_mux2_2``
+     - spare ``sg13g2_mux2_2``
      - S on the write enable, A1 on the write data, A0 on the register's Q
        (A0 and A1 swap where the nearest copy of the enable is inverted)
    * - read mask
-     - ``sg13g2_nand2_2``
+     - spare ``sg13g2_nand2_2``
      - ``trigger_polarity`` and the read select
    * - read merge
-     - ``sg13g2_and2_2``
+     - spare ``sg13g2_and2_2``
      - the inverted read data term and the read mask, to the term's loads
 
 Where the qualifier is found in true form, the flip gate is an
-``sg13g2_and2_2`` and the keep gate an ``sg13g2_nand2_2``. Where the data
-term is found in true form, the mask is an ``sg13g2_and2_2`` and the merge
-an ``sg13g2_or2_2``. The spares on the decision are chosen first, each the
-nearest free spare of its kind to the decision's gate and loads. The
-register is the nearest to ``trigger_enable``, the hold mux the nearest
-left to the register, and the read cells the nearest to the load of the
-data term. A spare is free while its output drives nothing.
-
-The decision path is the slowest of the change. The two nets between the
-decision's gate, the spares and the decision's loads are routed with six
-times the minimum spacing, which lowers their coupling capacitance. Even so
-the path misses setup at the slow corner by about 0.02 ns (Timing, below).
+``sg13g2_and2_2`` on the polarity itself. Where the data term is found in
+true form, the mask is an ``sg13g2_and2_2`` and the merge an
+``sg13g2_or2_2``. Each spare is the nearest free spare of its kind: the
+relocated exclusive OR and the flip cells to the host, the register to
+``trigger_enable``, the hold mux to the register, and the read cells to the
+load of the data term. A spare is free while its output drives nothing.
 
 The spare register is clocked from a leaf of the ungated core clock tree,
 as is ``partition_config``, so the polarity register is written in the same
@@ -145,8 +142,8 @@ Spare rule
 ----------
 
 The partition holds 104 spare clusters of eleven cells each, and every
-point of the core lies within 150 um of a cluster. The ECO takes eight
-cells from three clusters, which keep their other cells, so the rule on
+point of the core lies within 150 um of a cluster. The ECO takes seven
+cells from two clusters, which keep their other cells, so the rule on
 spare gates still holds. The run record gives, for each kind that the ECO
 used, the cells used and left, and the farthest point of the core from a
 free spare of that kind.
@@ -155,9 +152,10 @@ Layout
 ------
 
 ``flow/flux_partition_eco/polarity.tcl`` runs on the final database of
-release 1.0. It removes the metal fill, reconnects the spare pins and the
-cut nets, removes the wires of every net whose pins changed or that takes
-the wide spacing, routes those nets again (global route in incremental
+release 1.0. It reads the released wires at the slow corner to choose the host,
+removes the metal fill, reconnects the spare pins, the host and the cut
+nets, removes the wires of every net whose pins changed, routes those nets
+again (global route in incremental
 mode, then detailed route on Metal2 to Metal5) and fills the metal again. Cells, filler and decap cells and the
 clock tree keep their places, and the base layers do not change.
 
@@ -166,45 +164,47 @@ Timing
 
 In release 1.0 the trigger decision is the partition's slowest trigger
 path: the slope compare settles about 6.6 ns after the clock, and the path
-into ``lane_fire`` has about 0.58 ns of slack at the slow corner. The
-nearest spare cluster lies about 70 um from the decision's gate and loads,
-so any patch takes the late signal there and back. Each form below was
-routed and timed at the slow corner with the partition's own timing
-script. The figure is the setup slack into ``lane_fire[0]``.
+into ``lane_fire`` has about 0.58 ns of slack at the slow corner. Each form
+below was routed and timed at the slow corner with the partition's own
+timing script. The figure is the setup slack into ``lane_fire[0]``.
 
 .. list-table:: Forms of the decision patch
    :header-rows: 1
 
    * - Form
      - Setup slack
-   * - exclusive OR on the compare, ahead of the decision's gate
+   * - spare exclusive OR on the compare, ahead of the decision's gate
      - -0.155 ns
-   * - exclusive OR on the decision, behind its gate
+   * - spare exclusive OR on the decision, behind its gate
      - -0.140 ns
-   * - mux selected by the decision, between the flip and its inverse
+   * - spare mux selected by the decision, between the flip and its
+       inverse
      - -0.061 ns
-   * - mux selected by the flip, with the decision inverted in a spare
+   * - spare mux selected by the flip, with the decision inverted in a
+       spare
      - -0.129 ns
-   * - mux selected by the decision, both long nets at three times the
-       spacing
+   * - spare mux selected by the decision, both long nets at three times
+       the spacing
      - -0.037 ns
-   * - the same at six times the spacing (the script's form)
+   * - the same at six times the spacing
      - -0.022 ns
-   * - mux selected by the compare, the decision's gate left out
+   * - spare mux selected by the compare, the decision's gate left out
      - -0.088 ns
-   * - the script's form, and twice the spacing on the two nets of the
+   * - six times the spacing, and twice the spacing on the two nets of the
        compare's cone of the widest span
      - -0.003 ns
-   * - the same on the six nets of the widest span
+   * - the same on six nets
      - -0.020 ns
-   * - the same on the twelve nets of the widest span
+   * - the same on twelve nets
      - -0.255 ns (detours on the rerouted nets)
    * - six times the spacing on every net of the compare's cone over 60 um
      - -1.227 ns (a detour of 0.30 pF on one net)
+   * - host exclusive OR beside the loads, its function moved to a spare
+       (the script's form)
+     - +0.172 ns
 
-No form meets setup, so release 1.1 cannot be closed from the spares of
-this partition. Spacing more nets of the cone moves the figure by the
-router's detours as much as by the lower coupling, and the nets of the
-widest span are not those of the slowest path, so those forms are not
-kept. The script keeps the form with the two long nets at six times the
-spacing, and the miss stands open.
+Every form that takes the decision to a spare misses by the two wires of
+about 70 um each. Spacing more nets moves the figure by the router's
+detours as much as by the lower coupling. The host form keeps the decision
+local and meets setup, and the host's own path keeps about half of its
+1.07 ns of slack. The run record gives the sign-off figures.

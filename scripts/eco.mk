@@ -39,7 +39,7 @@ ECO_PATHS := $(foreach stage,before after,$(foreach corner,slow fast,$(ECO_PARTI
 $(eval $(call digest,$(ECO_PARTITION)/synth/inputs.sha,$(ECO)/source_inputs.sha $(PARTITION_SDC) tools/synthesis.tcl tools/flow.mk,$(VERSIONS)))
 $(eval $(call digest,$(ECO_PARTITION)/plan_inputs.sha,$(ECO_FLOW)/find_nets.py tools/write_netlist.tcl,$(VERSIONS)))
 $(eval $(call digest,$(ECO_PARTITION)/eco_inputs.sha,$(ECO_FLOW)/polarity.tcl $(PARTITION_FLOW)/fastroute.tcl \
-	$(PARTITION_FLOW)/fill.json,$(VERSIONS)))
+	$(PARTITION_FLOW)/fill.json $(PARTITION_FLOW)/corner.tcl $(PARTITION_FLOW)/kit_vias.tcl constraints/flux_partition_func.sdc,$(VERSIONS)))
 
 eco-synth-partition: $(ECO_PARTITION)/synth/flux_partition.v
 eco-partition: $(ECO_PARTITION)/final/flux_partition.gds $(ECO_PARTITION)/final/flux_partition.v \
@@ -69,10 +69,11 @@ $(ECO_PARTITION)/plan.tcl: $(ECO_START) $(ECO_PARTITION)/plan_inputs.sha
 # Rewire the spares, route the touched nets and fill the metal again
 $(ECO_PARTITION)/final/flux_partition.odb: THREADS := $(ROUTE_THREADS)
 $(ECO_PARTITION)/final/flux_partition.odb: $(ECO_START) $(ECO_PARTITION)/plan.tcl $(ECO_PARTITION)/eco_inputs.sha \
-	$(PARTITION)/place/flux_partition.odb
+	$(PARTITION)/place/flux_partition.odb $(PARTITION)/final/timing.func.slow.txt
 	@echo "eco: spares rewired on the released partition"
 	@mkdir -p $(@D)
 	$(call route_script,$(ECO_FLOW)/polarity.tcl,$(@D)/eco.log,DATABASE=$(ECO_START) PLAN=$(ECO_PARTITION)/plan.tcl \
+	  CORNER=slow SPEF=$(PARTITION)/final/timing.func.slow.spef \
 	  REPORT=$(@D)/eco.txt WORK=$(@D) OUTPUT=$@.new CHAINS=$(PARTITION)/place/scan_chains.txt \
 	  CHAINS_OUTPUT=$(@D)/scan_chains.txt)
 	@cat $(@D)/eco.txt

@@ -15,15 +15,14 @@ start = "build/flux_partition/final/flux_partition.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 except = [
   "spare_75_0",  # polarity register
-  "spare_74_9",  # hold mux of the polarity register
-  "spare_75_9",  # decision select
+  "spare_75_9",  # hold mux of the polarity register
   "spare_75_4",  # polarity inverter
   "spare_75_3",  # flip gate
-  "spare_75_7",  # keep gate
+  "spare_75_8",  # takes the exclusive OR of _44242_, which flips the decision
   "spare_44_2",  # read mask of TRIGGER bit 17
   "spare_44_6",  # read merge of TRIGGER bit 17
 ]
-reason = "the eight spares that the ECO rewires to carry TRIGGER.POLARITY: the register and its hold mux, the mux and three gates that flip the trigger decision, and the two gates that return the bit on a read of TRIGGER"
+reason = "the seven spares that the ECO rewires to carry TRIGGER.POLARITY: the register and its hold mux, the inverter and gate that form the flip, the exclusive OR that takes over the function of the cell beside the decision's loads that flips the decision, and the two gates that return the bit on a read of TRIGGER"
 
 [[goal]]
 figure = "cells_added"

@@ -48,6 +48,19 @@ dict for {label name} $endpoints {
   set hold [get_property $pin slack_min]
   puts $report [format "%-18s setup %7.3f ns, hold %7.3f ns" $label $setup $hold]
 }
+# Slack at the output of every spare in use
+foreach cell [get_cells spare_*] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[string match "sg13g2_tie*" [get_property $cell ref_name]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -of_objects $net -filter "direction == input"]]} {
+      puts $report [format "%-18s setup %7.3f ns, hold %7.3f ns at %s (%s)" "spare output" \
+        [get_property $pin slack_max] [get_property $pin slack_min] [get_full_name $pin] [get_property $cell ref_name]]
+    }
+  }
+}
 with_output_to_variable paths {
   report_checks -path_delay max -to [get_pins [dict get $endpoints "lane_fire\[0\]"]] -fields {slew cap fanout} -digits 3
 }

@@ -1,7 +1,10 @@
 # Trigger polarity ECO on the routed partition
 
+source flow/flux_partition/corner.tcl
 read_db $::env(DATABASE)
 source $::env(PLAN)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/flux_partition/kit_vias.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(REPORT) w]
@@ -117,16 +120,69 @@ set term [find_net $read_term]
 set term_sinks [lmap load $read_term_loads {find_iterm [find_inst [lindex $load 0]] [lindex $load 1]}]
 set enable_flop [find_inst $reset_flop]
 
-# Choose the spares, those on the trigger decision first
+# Read the released wires as sign-off does at the slow corner
+# The exclusive OR that flips the decision must sit beside the decision's
+# loads, since the compare settles last, and the nearest spare cluster lies
+# about 70 um away. So an exclusive OR of the partition's own logic next to
+# those loads, on a path with time to spare, takes the flip, and its own
+# function moves to a spare.
+set channel [open $::env(SPEF)]
+set text [read $channel]
+close $channel
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT 1.12 PF" text]} {
+  error "eco: the extracted wires have no capacitance unit of 1 PF"
+}
+set scaled [file join $::env(WORK) released.spef]
+set channel [open $scaled w]
+puts -nonewline $channel $text
+close $channel
+read_spef $scaled
+set ::clock_tree_built 1
+read_sdc constraints/flux_partition_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $scaled
+file delete $scaled
+
+# Take the host: the nearest exclusive OR to the decision's loads with a
+# single load and at least 0.8 ns of setup slack at its output
 set decision_point [midpoint [concat [list $decision_driver] [lmap iterm $decision_sinks {$iterm getInst}]]]
-set inversion [take_spare sg13g2_mux2_2 $decision_point "decision select"]
+lassign $decision_point px py
+set host NULL
+set host_distance inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_xor2_1" || [regexp {^spare_} [$inst getName]]} {
+    continue
+  }
+  lassign [centre $inst] hx hy
+  set distance [expr {abs($hx - $px) + abs($hy - $py)}]
+  if {$distance > 30 * $dbu || $distance >= $host_distance} {
+    continue
+  }
+  set output [[output_iterm $inst] getNet]
+  if {$output eq "NULL" || [llength [$output getITerms]] != 2} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/X] slack_max]
+  if {$slack < 0.8} {
+    continue
+  }
+  set host $inst
+  set host_distance $distance
+  set host_slack $slack
+}
+if {$host eq "NULL"} {
+  error "eco: no exclusive OR with time to spare lies within 30 um of the decision's loads"
+}
+note "flip host: [$host getName] (sg13g2_xor2_1) [microns $host_distance] um from the decision's gate and loads,\
+  setup slack [format %.3f $host_slack] ns at its output in release 1.0"
+
+# Choose the spares, those on the decision first
+set relocated [take_spare sg13g2_xor2_1 [centre $host] "relocated exclusive OR"]
 if {$qualifier_sense eq "inverted"} {
-  set polarity_inverter [take_spare sg13g2_inv_4 [centre $inversion] "polarity inverter"]
-  set flip [take_spare sg13g2_nor2_2 [centre $inversion] "flip gate"]
-  set keep [take_spare sg13g2_or2_2 [centre $inversion] "keep gate"]
+  set polarity_inverter [take_spare sg13g2_inv_4 [centre $host] "polarity inverter"]
+  set flip [take_spare sg13g2_nor2_2 [centre $host] "flip gate"]
 } else {
-  set flip [take_spare sg13g2_and2_2 [centre $inversion] "flip gate"]
-  set keep [take_spare sg13g2_nand2_2 [centre $inversion] "keep gate"]
+  set flip [take_spare sg13g2_and2_2 [centre $host] "flip gate"]
 }
 set register [take_spare sg13g2_sdfrbpq_1 [centre $enable_flop] "polarity register"]
 set hold [take_spare sg13g2_mux2_2 [centre $register] "hold mux"]
@@ -237,15 +293,16 @@ if {$enable_sense eq "true"} {
   attach $hold A1 $polarity
 }
 
+# Move the host's own function to the spare exclusive OR
+foreach pin {A B} {
+  attach $relocated $pin [[find_iterm $host $pin] getNet]
+}
+attach $relocated X [[find_iterm $host X] getNet]
+
 # Flip the trigger decision where the polarity is set and the trigger is qualified
 # The decision is the qualifier Q and the compare C, and the new one is Q
-# and (C XOR P), which is the decision XOR (P and Q). The flip P and Q is
-# early, so the late decision selects between the flip and its inverse in a
-# mux, and the mux drives the decision's loads. The way to the spares and
-# back is the longest wire of the path, so both nets keep six times the
-# spacing, which cuts their coupling capacitance.
+# and (C XOR P), which is the decision XOR (P and Q).
 set flipped [new_net eco_trigger_flip]
-set kept [new_net eco_trigger_keep]
 set decided [new_net eco_trigger_decision]
 if {$qualifier_sense eq "inverted"} {
   set polarity_low [new_net eco_polarity_n]
@@ -254,27 +311,18 @@ if {$qualifier_sense eq "inverted"} {
   attach $flip A $polarity_low
   attach $flip B $qualifier
   attach $flip Y $flipped
-  attach $keep A $polarity_low
-  attach $keep B $qualifier
-  attach $keep X $kept
 } else {
   attach $flip A $polarity
   attach $flip B $qualifier
   attach $flip X $flipped
-  attach $keep A $polarity
-  attach $keep B $qualifier
-  attach $keep Y $kept
 }
 foreach iterm $decision_sinks {
   attach [$iterm getInst] [[$iterm getMTerm] getName] $decided
 }
-attach $inversion S $decision
-attach $inversion A0 $flipped
-attach $inversion A1 $kept
-attach $inversion X $decided
-create_ndr -name eco_spaced -spacing *6
-assign_ndr -ndr eco_spaced -net [$decision getName]
-assign_ndr -ndr eco_spaced -net [$decided getName]
+$host setDoNotTouch 0
+attach $host A $decision
+attach $host B $flipped
+attach $host X $decided
 
 # Stitch the polarity register into the scan chain ahead of trigger_enable
 # The chain grows by one, and the register is loaded and seen by scan as
