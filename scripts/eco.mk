@@ -144,3 +144,7 @@ $(ECO_PARTITION)/final/paths.after.%.txt: $(ECO_PARTITION)/final/timing.func.%.t
 	$(call route_script,$(ECO_FLOW)/paths.tcl,$(@:.txt=.log),DATABASE=$(ECO_PARTITION)/final/flux_partition.odb \
 	  SPEF=$(<:.txt=.spef) CORNER=$* MODE=func WORK=$(@D) REPORT=$@)
 	@head -n 6 $@
+
+# The ECO's layout stage and its routing checks, as CI runs them
+.PHONY: eco-route-partition
+eco-route-partition: $(ECO_PARTITION)/final/checks.txt $(ECO_PARTITION)/final/cells.txt

@@ -8,21 +8,15 @@ gds = "build/eco/flux_partition/final/flux_partition.gds"
 
 
 # Release 1.1 is a metal-only change of the released partition
-# Only connections and wires change: the spares that carry the polarity keep
-# their places, as every other cell does.
+# Only connections and wires change. The seven spares that carry the
+# polarity (spare_75_0, spare_75_9, spare_75_4, spare_75_3, spare_75_8,
+# spare_44_2 and spare_44_6) and the exclusive OR _44242_ that flips the
+# trigger decision keep their places, sizes and clocks, so they break none
+# of the kept items and need no exception: the sign-off command refuses an
+# exception that matches no change.
 [frozen]
 start = "build/flux_partition/final/flux_partition.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = [
-  "spare_75_0",  # polarity register
-  "spare_75_9",  # hold mux of the polarity register
-  "spare_75_4",  # polarity inverter
-  "spare_75_3",  # flip gate
-  "spare_75_8",  # takes the exclusive OR of _44242_, which flips the decision
-  "spare_44_2",  # read mask of TRIGGER bit 17
-  "spare_44_6",  # read merge of TRIGGER bit 17
-]
-reason = "the seven spares that the ECO rewires to carry TRIGGER.POLARITY: the register and its hold mux, the inverter and gate that form the flip, the exclusive OR that takes over the function of the cell beside the decision's loads that flips the decision, and the two gates that return the bit on a read of TRIGGER"
 
 [[goal]]
 figure = "cells_added"

@@ -57,6 +57,17 @@ proc output_iterm {inst} {
   error "eco: [$inst getName] has no output"
 }
 
+# Count the loads that a net can still take under the kit's fanout limit of 8
+proc room {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  expr {8 - $sinks}
+}
+
 # Collect the free spares by kind
 # A spare is free while its output drives nothing.
 set free [dict create]
@@ -203,7 +214,7 @@ foreach item $write_enables {
   set net [find_net $name]
   lassign [centre [[$net getFirstOutput] getInst]] dx dy
   set distance [expr {abs($dx - $mx) + abs($dy - $my)}]
-  if {$distance < $best_distance} {
+  if {$distance < $best_distance && [room $net] > 0} {
     set best_distance $distance
     set enable $net
     set enable_sense $sense
@@ -221,13 +232,48 @@ foreach inst [$block getInsts] {
   }
   lassign [centre $inst] fx fy
   set distance [expr {abs($fx - $rx) + abs($fy - $ry)}]
-  if {$distance < $best_distance} {
+  if {$distance < $best_distance && [room [[find_iterm $inst RESET_B] getNet]] > 0} {
     set best_distance $distance
     set reset [[find_iterm $inst RESET_B] getNet]
     set reset_flop_used $inst
   }
 }
 note "reset: [$reset getName] from [$reset_flop_used getName], [microns $best_distance] um from the polarity register"
+
+# Take the scan enable of the chained register nearest to the polarity register
+# Every register in the chain listing shifts on the scan enable, whose
+# buffered copies each take up to eight loads.
+set listing [open $::env(CHAINS)]
+set chained [dict create]
+foreach line [split [read $listing] \n] {
+  if {[regexp {^\s*\d+\s+\d+\s+(\S+)\s*$} $line -> cell]} {
+    dict set chained $cell {}
+  }
+}
+close $listing
+set best_distance inf
+foreach cell [dict keys $chained] {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    error "eco: the chain listing names $cell, which the database lacks"
+  }
+  set net [[find_iterm $inst SCE] getNet]
+  lassign [centre $inst] fx fy
+  set distance [expr {abs($fx - $rx) + abs($fy - $ry)}]
+  if {$distance < $best_distance && [room $net] > 0} {
+    set best_distance $distance
+    set scan_enable $net
+    set scan_enable_flop $inst
+  }
+}
+note "scan enable: [$scan_enable getName] from [$scan_enable_flop getName], [microns $best_distance] um from the polarity register"
+
+# Check the fixed nets for room under the fanout limit
+foreach net [list [find_net $read_select] [find_net $qualifier_net] [find_net $write_data]] {
+  if {[room $net] < 1} {
+    error "eco: [$net getName] has no room for another load under the fanout limit"
+  }
+}
 
 # Count what changes from here on
 set touched [dict create]
@@ -327,7 +373,6 @@ attach $host X $decided
 # Stitch the polarity register into the scan chain ahead of trigger_enable
 # The chain grows by one, and the register is loaded and seen by scan as
 # every other register is.
-set scan_enable [[find_iterm $enable_flop SCE] getNet]
 set scan_data [[find_iterm $enable_flop SCD] getNet]
 attach $register SCE $scan_enable
 attach $register SCD $scan_data
