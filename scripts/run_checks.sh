@@ -33,13 +33,46 @@ signoff_step() {
   step "$name" bash -c "signoff $* | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
 }
 
+# Start a sign-off step beside the flow, and count it when it ends
+declare -A pids
+declare -A starts
+begin_signoff() {
+  local name=$1
+  shift
+  echo "=== $name: started beside the flow: signoff $*"
+  starts[$name]=$SECONDS
+  bash -c "signoff $* | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'" >"$logs/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+
+finish() {
+  local name=$1
+  if wait "${pids[$name]}"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed, $((SECONDS - ${starts[$name]})) s after its start"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED, last lines of $logs/$name.log and of its sign-off log:"
+    tail -n 40 "$logs/$name.log"
+  fi
+}
+
 step model python3 model/test_flux_model.py
 step four_state tools/four_state.sh rtl
 
-signoff_step partition_function run signoff/flux_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_partition_function
-signoff_step top_function run signoff/flux_readout.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+# Run the benches of release 1.0 and the patched bench of release 1.1 while
+# the flow builds, since they share nothing with it
+step eco_source make eco-source
+begin_signoff partition_function run signoff/flux_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_partition_function
+begin_signoff top_function run signoff/flux_readout.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+begin_signoff eco_function run signoff/flux_partition_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function
 
 step flow make place-partition gds-partition views-partition place-top route-top final-top
+finish partition_function
+finish top_function
+finish eco_function
+step eco_model python3 build/eco/src/model/test_flux_model.py
 
 signoff_step partition_early run signoff/flux_partition.toml --early build/flux_partition/place/flux_partition.def --out build/signoff/ci_partition_early
 signoff_step top_early run signoff/flux_readout.toml --early build/flux_readout/place/flux_readout.def --out build/signoff/ci_top_early
@@ -51,6 +84,9 @@ step route_results make check-route
 step scan_shift make check-scan-shift
 step mbist_netlist make check-mbist-netlist
 step equivalence make equiv-partition equiv-top EQUIV_PARTITION_NETLIST=build/flux_partition/final/flux_partition.odb EQUIV_TOP_NETLIST=build/flux_readout/route/flux_readout.odb
+
+# Release 1.1: the ECO's layout stage on the partition just built
+step eco_route make eco-route-partition
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
