@@ -164,7 +164,7 @@ Timing
 
 In release 1.0 the trigger decision is the partition's slowest trigger
 path: the slope compare settles about 6.6 ns after the clock, and the path
-into ``lane_fire`` has about 0.58 ns of slack at the slow corner. Each form
+into ``lane_fire`` has 0.46 ns of slack at the slow corner. Each form
 below was routed and timed at the slow corner with the partition's own
 timing script. The figure is the setup slack into ``lane_fire[0]``.
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels
+# Whole sign-off of both levels, release 1.0 and the ECO of release 1.1
 set -u
 cd "$(dirname "$0")/.."
 
@@ -57,6 +57,20 @@ step mbist_netlist_timed make check-mbist-netlist-timed
 step four_state_netlist make check-four-state-netlist
 step handoff_timing make check-model check-handoff-sdc
 step equivalence make equiv-partition equiv-top EQUIV_PARTITION_NETLIST=build/flux_partition/final/flux_partition.odb EQUIV_TOP_NETLIST=build/flux_readout/route/flux_readout.odb
+
+# Release 1.1: the ECO on the released partition, and the top that holds it
+step eco_flow make eco-source eco-partition eco-synth-partition eco-gds-top
+signoff_level partition_eco signoff/flux_partition_eco.toml
+signoff_level top_eco signoff/flux_readout_eco.toml
+step eco_model python3 build/eco/src/model/test_flux_model.py
+step eco_layout_checks make eco-check-layout
+step eco_handoff make eco-handoff
+step eco_scan_shift make eco-check-scan-shift
+step eco_mbist_netlist make eco-check-mbist-netlist
+step eco_mbist_netlist_timed make eco-check-mbist-netlist-timed
+step eco_polarity_timed make eco-check-polarity-timed
+step eco_four_state_netlist make eco-check-four-state-netlist
+step eco_equivalence make eco-equiv-partition
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
