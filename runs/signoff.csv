@@ -15,6 +15,22 @@ flux_partition,setup_slack_ns,0.222608
 flux_partition,synth_cells,44764
 flux_partition,timed_endpoints,50726
 flux_partition,wire_length_um,2.3426e+06
+flux_partition_eco,bench_flux_latency_cycles,30
+flux_partition_eco,bench_records_open_from_ns,170846
+flux_partition_eco,bench_records_open_to_ns,199557
+flux_partition_eco,bench_samples_per_cycle,2
+flux_partition_eco,cell_area_um2,830028
+flux_partition_eco,core_area_um2,2.09004e+06
+flux_partition_eco,die_area_um2,2.15469e+06
+flux_partition_eco,excepted_endpoints,0
+flux_partition_eco,exceptions,7
+flux_partition_eco,hold_slack_ns,0.057929
+flux_partition_eco,period_ns,6.666
+flux_partition_eco,power_mw,118.443
+flux_partition_eco,setup_slack_ns,0.232883
+flux_partition_eco,synth_cells,44954
+flux_partition_eco,timed_endpoints,50735
+flux_partition_eco,wire_length_um,2.34433e+06
 flux_readout,bench_flux_latency_cycles,30
 flux_readout,bench_records_open_from_ns,170846
 flux_readout,bench_records_open_to_ns,199557
