@@ -138,6 +138,37 @@ lengths change, the scan patterns of release 1.0 do not apply to release
 scan like every other register, so the new logic is tested by scan as the
 rest of the partition is.
 
+Verification
+------------
+
+The patched bench (``eco/bench.patch``) follows ``POLARITY`` in its own
+model and adds a polarity run. The sign-off command takes at most twelve
+runs a bench, so the run is joined to the review run as
+``+test=review,polarity``, and the bench runs the tests of such a list one
+after another, each after both resets. The polarity run checks:
+
+* falling pulses caught at ``POLARITY`` = 1 and missed at 0, and rising
+  pulses missed at 1 and caught at 0;
+* the boundary: a slope equal to ``THRESHOLD`` fires at 0 and not at 1, and
+  ``THRESHOLD`` - 1 fires at 1 and not at 0, at thresholds of +400 and -400;
+* the read-back of bit 17, its reset value after a core reset, and every
+  other register unchanged by writes of ``TRIGGER``;
+* changes of ``POLARITY`` between walks with 512 records open, in the middle
+  of a walk, and in the clear walks after a core reset and after an MBIST
+  run. A decision made while the write is in flight is avoided by
+  choosing channels whose records are open there.
+
+Each scenario counts the lanes that opened a record and fails the run if
+the count differs from the plan, so a run cannot pass without the case
+happening. The run fails on the release 1.0 RTL and on four more broken
+designs (firing at a slope equal to the threshold at polarity 1, no reset
+of ``POLARITY``, the polarity taken only at the start of a walk, and bit 17
+missing from the read data). The sign-off configurations of release 1.1
+run the patched bench on the patched RTL and, in gatesim, on the ECO
+netlist. ``make eco-check-polarity-timed`` runs the polarity run on the
+netlists of both levels with the layout's delays, as the MBIST netlist run
+does.
+
 Spare rule
 ----------
 

@@ -865,6 +865,34 @@ ends. At the end the clear walk runs, and the stream resumes at the next
 ``sample_tuser``. ``mbist_done`` and ``mbist_fail`` are registered in the
 core domain, and you read them as static levels.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``TRIGGER.POLARITY`` (bit 17 of partition offset 0x04,
+reset 0), which makes the slope trigger fire on falling slopes (Slope
+trigger in the specification, Partition registers in the interface
+document). With ``POLARITY`` left at 0 the macro behaves exactly as
+release 1.0, so firmware of release 1.0 runs unchanged. The change is a
+metal-only ECO inside the partition, and at the macro's pins nothing
+changes:
+
+* the pins, the outline, the keep-outs and the supply taps are those of
+  release 1.0, and the partition's abstract is byte for byte the same;
+* the top's netlist and layout are those of release 1.0, and only the
+  partition GDS inside it changes, in its metal layers;
+* the Liberty views move by a few picoseconds (the port budgets above
+  hold, and ``make eco-handoff`` runs the same model and constraint checks
+  on them);
+* scan chain 2 of each partition is one register longer (1,470 in place of
+  1,469), because the polarity register is stitched into it, so the top's
+  chains that pass through it grow by one per partition. Scan patterns of
+  release 1.0 must be generated again.
+
+``make eco-handoff`` writes the views of release 1.1 under
+``build/eco/handoff/``, with the same files and checks as ``make handoff``.
+The ECO and its figures are described in the ECO document (Release 1.1:
+trigger polarity ECO) and its run record.
+
 Open items
 ----------
 
