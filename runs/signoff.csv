@@ -48,3 +48,20 @@ flux_readout,setup_slack_ns,0.283253
 flux_readout,synth_cells,8094
 flux_readout,timed_endpoints,23365
 flux_readout,wire_length_um,2.21737e+06
+flux_readout_eco,bench_flux_latency_cycles,30
+flux_readout_eco,bench_records_open_from_ns,170846
+flux_readout_eco,bench_records_open_to_ns,199557
+flux_readout_eco,bench_samples_per_cycle,2
+flux_readout_eco,cell_area_um2,252737
+flux_readout_eco,core_area_um2,1.01697e+07
+flux_readout_eco,die_area_um2,1.0283e+07
+flux_readout_eco,excepted_endpoints,440
+flux_readout_eco,exceptions,12
+flux_readout_eco,hold_slack_ns,0.066726
+flux_readout_eco,max_delays_ns,11.666
+flux_readout_eco,period_ns,6.666
+flux_readout_eco,power_mw,499.58
+flux_readout_eco,setup_slack_ns,0.280146
+flux_readout_eco,synth_cells,8094
+flux_readout_eco,timed_endpoints,23365
+flux_readout_eco,wire_length_um,2.21737e+06
