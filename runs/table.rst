@@ -244,3 +244,27 @@ Runs
      - as the row above (identical DEF files)
      - sign-off DRC, LVS and antenna pass at both levels
      - partition 830,028, top 252,737 (sign-off cell area)
+   * - release 1.1 ECO, spare exclusive OR on the slope compare (working build)
+     - ECO route, partition timing, flat timing
+     - -0.155 (partition timing script, decision path); -0.155 flat
+     - -1.215 flat
+     - +0.057 (fast)
+     - incremental route
+     - 0 router markers
+     - partition 830,028 (no cell added)
+   * - release 1.1 ECO, ten more forms with the flip in the spare cluster
+     - ECO route, partition timing
+     - -0.003 to -1.227 (decision path)
+     - not recorded
+     - not recorded
+     - incremental route
+     - 0 router markers
+     - as above
+   * - release 1.1 ECO, host exclusive OR beside the decision's loads (working build, commit ac6af2c)
+     - ECO partition, release 1.1 top GDS and hand-off views, sign-off of both ECO configurations
+     - partition +0.233, top +0.280 (sign-off), +0.085 flat
+     - 0.000
+     - partition +0.058, top +0.067 (sign-off), +0.031 flat (fast)
+     - incremental route
+     - sign-off DRC, LVS and antenna pass at both levels
+     - partition 830,028, top 252,737 (sign-off cell area)

@@ -12,6 +12,36 @@ APB registers and MBIST.
 
 ![Routed top level](runs/flux_readout_routed.png)
 
+**Release 1.1** adds `TRIGGER.POLARITY` (bit 17 of partition offset
+0x04), which makes the slope trigger fire on falling slopes, as a
+metal-only ECO on the routed partition of release 1.0 (`doc/eco.rst`,
+`runs/2026-12-25-polarity-eco.rst`). The RTL, bench and model changes are
+patches in `eco/`, which `make eco-source` applies to a copy; `rtl/`,
+`tb/`, `model/` and the flow scripts of release 1.0 are unchanged, and
+`make` still builds release 1.0. The ECO adds, removes, moves and resizes
+no cell: seven spares and one exclusive OR of the partition's own logic
+are rewired on the metal layers. Both configurations of release 1.1,
+`signoff/flux_partition_eco.toml` and `signoff/flux_readout_eco.toml`,
+ended **SIGNOFF PASS** in the working build, on the ECO layout of commit
+`ac6af2c` with the patches of commit `2ff9956`; their figures are in
+`runs/signoff.csv`. A `make signoff` of all four configurations from a
+clean checkout has not been run, so release 1.1 is not yet released, and
+the targets table below keeps the figures of release 1.0. The figures of
+release 1.1 from the working build:
+
+| Target | Release 1.1, working build | Run |
+| --- | --- | --- |
+| core clock, slow corner | partition +0.233 ns, top +0.280 ns (sign-off); flat +0.085 ns | sign-off runs, `make eco-check-flat-timing` |
+| hold, fast corner | partition +0.058 ns, top +0.067 ns (sign-off); flat +0.031 ns | as above |
+| trigger decision path | +0.171 ns (release 1.0: +0.459 ns) | `build/eco/flux_partition/final/paths.after.slow.txt` |
+| cells added, removed, moved, resized | 0, 0, 0, 0 | sign-off `frozen` and `goals` |
+| static IR drop | partition 0.31% at 118.44 mW, top 0.83% at 499.58 mW | sign-off runs |
+| bench, coverage, mutants, gatesim with the polarity run | pass; mutants partition 26 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | sign-off runs |
+| DRC, LVS, antenna on the ECO GDS | pass at both levels | sign-off runs |
+| equivalence to the patched synthesis and RTL | proved (sign-off `equiv`; `rtl` rests on random runs for 397 points, as in release 1.0) | sign-off runs |
+| hand-off model | worst setup +0.009 ns, hold +0.020 ns (slow) | `make eco-handoff` |
+| spares left | 1,137 of 1,144; clusters within 149.85 um | `make eco-check-die`, `spare_reach.py` |
+
 **Release 1.0** is commit `ea745c5`, the last change to the layout, the
 flow and the checks; later commits change only documents and run records.
 Both levels ended **SIGNOFF PASS** under the release bars in one
@@ -108,7 +138,36 @@ Closed:
   (`runs/2026-12-25-port-buffers.rst`);
 - CI stops at the top's final netlist, without the GDS fill.
 
+Closed for release 1.1 (working build):
+- `TRIGGER.POLARITY` in the specification (Slope trigger) and the interface
+  document (Partition registers), with the reference model, the RTL and
+  the bench as patches in `eco/`;
+- the ECO plan read against the requirements (`doc/design_review.rst`,
+  cases 21 to 24); the decision path's setup miss that the reading found
+  is closed by flipping the decision in an exclusive OR beside its loads,
+  and the polarity register is stitched into a scan chain;
+- the ECO stage (`make eco-partition`): nets found by their function,
+  seven spares and one exclusive OR rewired, an incremental route with 0
+  router markers and 0 antenna violations, the metal fill laid again;
+- both sign-off configurations of release 1.1 pass, with `[frozen]`
+  counting no cell added, removed, moved or resized;
+- the top of release 1.1 (`make eco-gds-top`), its flat timing, die
+  figures and GDS cells, and its hand-off views with their checks
+  (`make eco-handoff`);
+- CI applies the patches, runs the patched bench and the ECO's layout
+  stage.
+
 Open, or listed:
+- release 1.1 is not released: `make signoff` of all four configurations
+  from a clean checkout beside the project's folder has not been run;
+- the top's `[frozen]` table starts from the released top's netlist, not
+  its database, because the sign-off command refuses a start that equals
+  the final layout, which the top of release 1.1 keeps unchanged;
+- `tb/README.rst` and `model/README.rst` belong to the frozen sources and
+  do not describe the polarity run; `doc/eco.rst` does;
+- after the ECO, the farthest point of the partition from a free
+  `sg13g2_and2_2` or `sg13g2_nand2_2` is 173 um (159 um in release 1.0);
+  the spare clusters still reach every point within 149.85 um;
 - the kit's decks beyond sign-off, run on the final merged top GDS
   (`runs/2026-12-25-kit-decks.rst`): the stricter antenna reading flags
   no marker; the main rules flag only the 10,240 off-grid Metal1 pin
@@ -158,6 +217,10 @@ lists with their versions and the steps they run.
 | `make check-mbist-netlist-timed check-four-state-netlist` | MBIST with the layout's delays at both corners, and the four-state run of the final netlist |
 | `make check-model check-handoff-sdc` | the hand-off timing view against flat timing, and the stand-alone constraints |
 | `make check-floorplan-top check-route` | the floorplan and routed-result checks |
+| `make eco-source` | the sources of release 1.1: `eco/*.patch` applied to a copy under `build/eco/src/` |
+| `make eco-partition eco-synth-partition` | the ECO on the released partition, with its GDS, views, timing, spare reach and changed paths, and the synthesis of the patched RTL |
+| `make eco-gds-top eco-handoff` | the top of release 1.1 and its hand-off views under `build/eco/handoff/` |
+| `make eco-check-layout` | flat timing, die figures, the flat drop and the GDS cells with the ECO partition |
 | `make drc-top` | the kit's DRC deck on the merged top GDS, about 50 minutes |
 | `make antenna-strict-top` | the kit's antenna deck on the merged top GDS, with a diode counted only on the layers that join it to the gate, about 25 minutes |
 | `make drc-extra-top` | the kit's extra rules (its maximal deck) on the merged top GDS, about 2 hours on one core |
