@@ -35,7 +35,7 @@ release 1.1 from the working build:
 | hold, fast corner | partition +0.058 ns, top +0.067 ns (sign-off); flat +0.031 ns | as above |
 | trigger decision path | +0.171 ns (release 1.0: +0.459 ns) | `build/eco/flux_partition/final/paths.after.slow.txt` |
 | cells added, removed, moved, resized | 0, 0, 0, 0 | sign-off `frozen` and `goals` |
-| static IR drop | partition 0.31% at 118.44 mW, top 0.83% at 499.58 mW | sign-off runs |
+| static IR drop | partition 0.31% at 118.44 mW, top 0.83% at 499.58 mW; flat 1.44% and 1.24% (1.80% and 1.55% at 1.25 times) | sign-off runs, `make eco-check-flat-ir` |
 | bench, coverage, mutants, gatesim with the polarity run | pass; mutants partition 26 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | sign-off runs |
 | DRC, LVS, antenna on the ECO GDS | pass at both levels | sign-off runs |
 | equivalence to the patched synthesis and RTL | proved (sign-off `equiv`; `rtl` rests on random runs for 397 points, as in release 1.0) | sign-off runs |
