@@ -14,6 +14,7 @@ netlist=${2:-}
 run=${3:-}
 [ -n "$netlist" ] && [ -n "$run" ] || fail "usage: $usage"
 budget=${EQUIV_BUDGET:-300}
+golden=${EQUIV_GOLDEN:-}
 threads=4
 
 # Settings of each level
@@ -23,20 +24,32 @@ threads=4
 case "$level" in
   partition)
     top=flux_partition
-    file_list=designs/flux_partition.json
+    file_list=${EQUIV_FILE_LIST:-designs/flux_partition.json}
     clocks="'core_clk'"
     golden_x=dont_care
-    stages=build/flux_partition/synth/flux_partition.stages
+    stages=${EQUIV_STAGES-build/flux_partition/synth/flux_partition.stages}
     ;;
   top)
     top=flux_readout
-    file_list=design.json
+    file_list=${EQUIV_FILE_LIST:-design.json}
     clocks="'core_clk', 'pclk'"
     golden_x=free
-    stages=
+    stages=${EQUIV_STAGES-}
     ;;
   *) fail "usage: $usage" ;;
 esac
+
+# Take a netlist as the golden in place of the RTL
+# A netlist holds the kit's cells and no x, and the synthesis stages lead
+# from the RTL, so they are no hints here. Synthesis keeps every register
+# under its own name and polarity, so the registers of two netlists are
+# paired one to one.
+claim="mode: replace"
+if [ -n "$golden" ]; then
+  golden_x=free
+  stages=
+  claim="registers: paired"
+fi
 
 # Find the tools and the kit
 for tool in gatesyn eqcheck python3; do
@@ -54,7 +67,7 @@ libraries=(
 [ -f "$file_list" ] || fail "missing file list $file_list"
 mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$file_list") \
   || fail "cannot read the file list of $file_list"
-for file in "${libraries[@]}" "${sources[@]}" "$netlist"; do
+for file in "${libraries[@]}" "${sources[@]}" "$netlist" $golden; do
   [ -f "$file" ] || fail "missing $file"
 done
 if [ -n "$stages" ]; then
@@ -64,12 +77,17 @@ fi
 # Work in the resolved folder
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so the inputs lie one folder below it.
-mkdir -p "build/equivalence/$top/$run" || fail "cannot make build/equivalence/$top/$run"
-work=$(readlink -f "build/equivalence/$top/$run")
+folder=${EQUIV_DIR:-build/equivalence}/$top/$run
+mkdir -p "$folder" || fail "cannot make $folder"
+work=$(readlink -f "$folder")
 inputs=$work/inputs
 rm -rf "$inputs" "$work"/eqcheck.* "$work"/report.json "$work/job.yaml"
 mkdir -p "$inputs" || fail "cannot make $inputs"
-echo "equivalence: $top RTL (${#sources[@]} files of $file_list) against $netlist"
+if [ -n "$golden" ]; then
+  echo "equivalence: $top netlist $golden against $netlist"
+else
+  echo "equivalence: $top RTL (${#sources[@]} files of $file_list) against $netlist"
+fi
 echo "equivalence: scan_en held at 0, scan_out left out, clocks $clocks, golden x $golden_x, budget $budget s"
 
 # Write the netlist of a layout database
@@ -107,6 +125,16 @@ if [ "$level" = top ]; then
     && mv "$inputs/reference_tied.v" "$inputs/reference.v" || fail "cannot tie the reference's box pins"
 fi
 
+# Copy the golden netlist as the candidate is copied
+design1="'inputs/reference.v', 'inputs/reference.v.boxes'"
+coarse_cells=true
+if [ -n "$golden" ]; then
+  python3 tools/equivalence_copy.py "$golden" "$inputs/golden.v" --top $top --drop-output scan_out "${ties[@]}" \
+    || fail "cannot copy the golden netlist"
+  design1="'inputs/golden.v', 'inputs/reference.v.boxes'"
+  coarse_cells=false
+fi
+
 # Give the synthesis stages as hints
 hints=
 if [ -n "$stages" ]; then
@@ -121,14 +149,14 @@ fi
 kit_libraries=$(printf "'%s', " "${libraries[@]}")
 cat > "$work/job.yaml" <<EOF || fail "cannot write the job"
 input_paths:
-  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - [$design1]
   - ['inputs/netlist.v', 'inputs/reference.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${kit_libraries%, }]
-mode: replace
+$claim
 golden_x: $golden_x
-coarse_cells: true
+coarse_cells: $coarse_cells
 clock: [$clocks]
 control_rule: off
 constants: {scan_en: 0}
@@ -144,6 +172,21 @@ start=$SECONDS
 (cd "$work" && eqcheck --config job.yaml) 2>&1 | tee "$work/eqcheck.out" | grep --line-buffered "search is at work"
 status=${PIPESTATUS[0]}
 echo "equivalence: checker ended after $((SECONDS - start)) s with exit code $status, log $work/eqcheck.out"
+
+# List the registers that the checker paired under other names
+if [ -n "$golden" ] && [ -f "$work/report.json" ]; then
+  python3 -c '
+import json, sys
+registers = json.load(open(sys.argv[1])).get("registers")
+if not registers:
+    sys.exit(0)
+unpaired = registers.get("unpaired") or ["?", "?"]
+print("equivalence: registers paired %s, unpaired %s in the golden and %s in the netlist, renamed %s"
+      % (registers.get("paired"), unpaired[0], unpaired[1], registers.get("renamed_count")))
+for golden, candidate in registers.get("renamed", []):
+    print("equivalence: register %s paired with %s" % (golden, candidate))' "$work/report.json" \
+    || fail "cannot read $work/report.json"
+fi
 
 # Judge the run
 verdict=$(grep -m1 -o "Verdict: .*" "$work/eqcheck.out")

@@ -31,7 +31,7 @@ done
 [ ${#files[@]} -eq 0 ] || [ "$mode" != final ] || fail "final takes no files; usage: $usage"
 
 out=build/four_state
-[ "$mode" = final ] && out=build/gatecheck/four_state
+[ "$mode" = final ] && out=${GATECHECK_DIR:-build/gatecheck}/four_state
 [ $fault -eq 1 ] && out=${out}_fault
 seed=${SEED:-1}
 bench=tests/four_state/four_state_tb.sv
@@ -74,14 +74,18 @@ elif [ "$mode" = netlist ]; then
   design_files=("${files[@]}")
 else
   partition_database=${PARTITION_DATABASE:-build/flux_partition/final/flux_partition.odb}
-  partition_verilog=${partition_database%.odb}.v
+  partition_verilog=${PARTITION_NETLIST:-${partition_database%.odb}.v}
   top_netlist=${TOP_NETLIST:-build/flux_readout/final/flux_readout.v}
   [ -f "$top_netlist" ] || fail "missing $top_netlist"
 
-  # Take the partition's netlist beside its final database, or write it from the database
+  # Take the partition's netlist as given, or beside its final database, or write it from the database
   # A Verilog file older than the database is stale, so it is written again.
   partition_netlist=$out/flux_partition.v
-  if [ -f "$partition_verilog" ] && ! [ "$partition_verilog" -ot "$partition_database" ]; then
+  if [ -n "${PARTITION_NETLIST:-}" ]; then
+    [ -f "$partition_verilog" ] || fail "missing $partition_verilog"
+    cp "$partition_verilog" "$partition_netlist" || fail "cannot copy $partition_verilog"
+    echo "four-state: partition netlist $partition_verilog, as given"
+  elif [ -f "$partition_verilog" ] && ! [ "$partition_verilog" -ot "$partition_database" ]; then
     cp "$partition_verilog" "$partition_netlist" || fail "cannot copy $partition_verilog"
     echo "four-state: partition netlist $partition_verilog"
   else

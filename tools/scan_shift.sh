@@ -16,15 +16,16 @@ case "$mode" in
 esac
 
 partition_database=${PARTITION_DATABASE:-build/flux_partition/final/flux_partition.odb}
-partition_verilog=${partition_database%.odb}.v
+partition_verilog=${PARTITION_NETLIST:-${partition_database%.odb}.v}
 top_netlist=${TOP_NETLIST:-build/flux_readout/final/flux_readout.v}
 partition_chains=${PARTITION_CHAINS:-build/flux_partition/place/scan_chains.txt}
 top_chains=${TOP_CHAINS:-build/flux_readout/place/scan_chains.txt}
 period_ns=${PERIOD_NS:-40}
 corner=${CORNER:-fast}
-out=build/gatecheck/scan_shift
-[ "$mode" = plain ] || out=build/gatecheck/scan_shift_$mode
-[ "$mode" = timed ] && out=build/gatecheck/scan_shift_timed_$corner
+gatecheck=${GATECHECK_DIR:-build/gatecheck}
+out=$gatecheck/scan_shift
+[ "$mode" = plain ] || out=$gatecheck/scan_shift_$mode
+[ "$mode" = timed ] && out=$gatecheck/scan_shift_timed_$corner
 mkdir -p "$out" || fail "cannot make $out"
 
 # Find the simulator, the layout tool and the kit
@@ -45,10 +46,14 @@ for file in "${kit_files[@]}" "$top_netlist" "$partition_chains" "$top_chains"; 
   [ -f "$file" ] || fail "missing $file"
 done
 
-# Take the partition's netlist beside its final database, or write it from the database
+# Take the partition's netlist as given, or beside its final database, or write it from the database
 # A Verilog file older than the database is stale, so it is written again.
 partition_netlist=$out/flux_partition.v
-if [ -f "$partition_verilog" ] && ! [ "$partition_verilog" -ot "$partition_database" ]; then
+if [ -n "${PARTITION_NETLIST:-}" ]; then
+  [ -f "$partition_verilog" ] || fail "missing $partition_verilog"
+  cp "$partition_verilog" "$partition_netlist" || fail "cannot copy $partition_verilog"
+  echo "scan shift: partition netlist $partition_verilog, as given"
+elif [ -f "$partition_verilog" ] && ! [ "$partition_verilog" -ot "$partition_database" ]; then
   cp "$partition_verilog" "$partition_netlist" || fail "cannot copy $partition_verilog"
   echo "scan shift: partition netlist $partition_verilog"
 else
