@@ -244,3 +244,5 @@ include tests/gate_checks.mk
 include tools/equivalence.mk
 include scripts/eco.mk
 include scripts/eco_top.mk
+include tests/eco_gate_checks.mk
+include tools/eco_equivalence.mk
