@@ -87,6 +87,7 @@ step equivalence make equiv-partition equiv-top EQUIV_PARTITION_NETLIST=build/fl
 
 # Release 1.1: the ECO's layout stage on the partition just built
 step eco_route make eco-route-partition
+step eco_equivalence make eco-equiv-partition
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
