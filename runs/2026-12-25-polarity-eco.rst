@@ -202,6 +202,60 @@ The changed paths (``flow/flux_partition_eco/paths.tcl``, func):
      -
      -
 
+Sign-off and own checks
+-----------------------
+
+In the same build folder (figures in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   signoff run signoff/flux_partition_eco.toml --record
+   SIGNOFF PASS flux_partition_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.23288 hold_slack_ns=0.057929 power_mw=118.44
+
+   signoff run signoff/flux_readout_eco.toml --record
+   SIGNOFF PASS flux_readout_eco: 31 passed; not applicable: rebuilt, faults, record
+   figures: ... setup_slack_ns=0.28015 hold_slack_ns=0.066726 power_mw=499.58
+
+The partition's ``frozen`` check passed 7 of 7 items against the released
+DEF (ports, pins, pin order, outline, placement, base layers, clock tree),
+and its goals count 0 cells added, removed, moved and resized. The top's
+``frozen`` check starts from the released top's netlist, because the
+command refuses a start equal to the final layout (``frozen.start is the
+final layout itself``), and the top keeps its released DEF.
+
+Own checks on the top's netlist with the ECO partition in all four places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make eco-check-flat-timing``
+     - setup +0.085 ns (slow), hold +0.031 ns (fast); release 1.0 +0.069
+       and +0.031 ns
+   * - ``make eco-check-flat-ir``
+     - 1.44% and 1.24% at the workload's power, 1.80% and 1.55% at 1.25
+       times
+   * - ``make eco-check-die``, ``make eco-check-gds-cells``
+     - pass; spares 2.15% of instances, clusters within 149.85 um
+   * - ``make eco-handoff``
+     - 28 files; LEF, model (worst setup +0.009 ns, hold +0.020 ns at the
+       slow corner) and constraint checks pass; the partition's LEF is
+       byte for byte that of release 1.0
+   * - ``make eco-check-scan-shift``
+     - pass; partition chain 2 stitched and measured at 1,470
+   * - ``make eco-check-mbist-netlist``, ``eco-check-mbist-netlist-timed``,
+       ``eco-check-four-state-netlist``
+     - pass, the timed run at the fast and the slow corner
+   * - ``make eco-equiv-partition``
+     - the ECO synthesis and the ECO layout are equivalent to the patched
+       RTL; the layout is equivalent to the synthesis register by
+       register, with ``u_partition_config.trigger_polarity`` paired with
+       ``spare_75_0``; ``make eco-equiv-partition-bad`` (an OR in place of
+       the flipping exclusive OR ``_44242_``) fails with that cell as the
+       suspect
+
 Spares left
 -----------
 

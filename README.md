@@ -154,8 +154,13 @@ Closed for release 1.1 (working build):
 - the top of release 1.1 (`make eco-gds-top`), its flat timing, die
   figures and GDS cells, and its hand-off views with their checks
   (`make eco-handoff`);
-- CI applies the patches, runs the patched bench and the ECO's layout
-  stage.
+- the gate-level checks of release 1.1 on the top's netlist with the ECO
+  partition (`tests/eco_gate_checks.mk`): scan shift with partition chain
+  2 one register longer, MBIST at zero delay and with the layout's delays,
+  the four-state run, and equivalence of the ECO netlist to the patched
+  synthesis and RTL, each with a broken copy that fails;
+- CI applies the patches, runs the patched bench, the ECO's layout stage
+  and its equivalence check.
 
 Open, or listed:
 - release 1.1 is not released: `make signoff` of all four configurations
@@ -221,6 +226,7 @@ lists with their versions and the steps they run.
 | `make eco-partition eco-synth-partition` | the ECO on the released partition, with its GDS, views, timing, spare reach and changed paths, and the synthesis of the patched RTL |
 | `make eco-gds-top eco-handoff` | the top of release 1.1 and its hand-off views under `build/eco/handoff/` |
 | `make eco-check-layout` | flat timing, die figures, the flat drop and the GDS cells with the ECO partition |
+| `make eco-check-scan-shift eco-check-mbist-netlist-timed eco-check-polarity-timed eco-equiv-partition` | the gate-level and equivalence checks of release 1.1 (`tests/README.rst`) |
 | `make drc-top` | the kit's DRC deck on the merged top GDS, about 50 minutes |
 | `make antenna-strict-top` | the kit's antenna deck on the merged top GDS, with a diode counted only on the layers that join it to the gate, about 25 minutes |
 | `make drc-extra-top` | the kit's extra rules (its maximal deck) on the merged top GDS, about 2 hours on one core |
