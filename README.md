@@ -157,7 +157,8 @@ Closed for release 1.1 (working build):
 - the gate-level checks of release 1.1 on the top's netlist with the ECO
   partition (`tests/eco_gate_checks.mk`): scan shift with partition chain
   2 one register longer, MBIST at zero delay and with the layout's delays,
-  the four-state run, and equivalence of the ECO netlist to the patched
+  the four-state run, the polarity run's register and decision parts with
+  the layout's delays at both corners, and equivalence of the ECO netlist to the patched
   synthesis and RTL, each with a broken copy that fails;
 - CI applies the patches, runs the patched bench, the ECO's layout stage
   and its equivalence check.
@@ -168,6 +169,9 @@ Open, or listed:
 - the top's `[frozen]` table starts from the released top's netlist, not
   its database, because the sign-off command refuses a start that equals
   the final layout, which the top of release 1.1 keeps unchanged;
+- the timed polarity targets run the register and decision parts of the
+  polarity run (about 30 minutes a corner); the whole run, about an hour a
+  corner, was not repeated on the final ECO layout;
 - `tb/README.rst` and `model/README.rst` belong to the frozen sources and
   do not describe the polarity run; `doc/eco.rst` does;
 - after the ECO, the farthest point of the partition from a free
