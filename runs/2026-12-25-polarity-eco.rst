@@ -251,8 +251,9 @@ Own checks on the top's netlist with the ECO partition in all four places:
    * - ``make eco-check-polarity-timed``
      - the register and decision parts of the polarity run with the
        layout's delays pass at the fast and the slow corner (941 events,
-       no timing row judged, 30 minutes of simulation a corner); on the
-       copy with the flip input tied low the run reports wrong events
+       no timing row judged, 30 minutes of simulation a corner);
+       ``make eco-check-polarity-timed-fault``, with the flip input tied
+       low, fails with 340 errors, as it should
    * - ``make eco-equiv-partition``
      - the ECO synthesis and the ECO layout are equivalent to the patched
        RTL; the layout is equivalent to the synthesis register by
