@@ -216,7 +216,7 @@ lists with their versions and the steps they run.
 | Command | Result |
 | --- | --- |
 | `make check` | every landing check, as CI runs it (the test command) |
-| `make signoff` | both levels rebuilt to GDS with the hand-off views, the sign-off command on the partition and then the top under the release bars, and every own check; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` instead |
+| `make signoff` | both levels rebuilt to GDS with the hand-off views, the ECO of release 1.1 applied, the sign-off command on all four configurations under the release bars (each level's partition before its top, on 7 cores each, in the background beside the own checks), and every own check; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` instead |
 | `make gds-partition views-partition gds-top` | both levels to GDS, with the partition's views |
 | `make final-top` | the top to its final database, DEF and netlist, without the GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/`, after `check-gds-cells` and `check-handoff-lef` |
