@@ -11,13 +11,15 @@ Flux-ramp demodulator specification and in the Interface of flux_readout.
 
 Unless a table names another source, the figures come from the layout of
 commit ``7b47413``, the current layout, and from the views that
-``make handoff`` wrote from it under ``build/handoff/``. Later commits
-change no layout input.
+``make handoff-1.0`` writes from it under ``build/handoff/``. Later
+commits change no layout input of release 1.0.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views below. ``MANIFEST`` lists every view
+``make handoff-1.0`` collects the views of release 1.0 below, and
+``make handoff`` collects them and then those of release 1.1 (Release 1.1,
+below). ``MANIFEST`` lists every view
 with its SHA-256 sum, and the logs of the sessions that wrote the views
 stand beside them.
 
@@ -888,8 +890,9 @@ changes:
   chains that pass through it grow by one per partition. Scan patterns of
   release 1.0 must be generated again.
 
-``make eco-handoff`` writes the views of release 1.1 under
-``build/eco/handoff/``, with the same files and checks as ``make handoff``.
+``make handoff`` writes the views of release 1.1 under
+``build/eco/handoff/`` (by ``make eco-handoff`` once the ECO partition is
+built), with the same files and checks as the views of release 1.0.
 The ECO and its figures are described in the ECO document (Release 1.1:
 trigger polarity ECO) and its run record.
 

@@ -1,6 +1,6 @@
 # Release 1.1: the released top with the ECO partition
 
-.PHONY: eco-gds-top eco-check-layout eco-check-flat-timing eco-check-die eco-check-flat-ir eco-check-gds-cells \
+.PHONY: handoff eco-gds-top eco-check-layout eco-check-flat-timing eco-check-die eco-check-flat-ir eco-check-gds-cells \
 	eco-handoff eco-check-handoff-lef eco-check-model eco-check-handoff-sdc
 
 ECO_TOP := $(ECO)/flux_readout
@@ -99,6 +99,14 @@ $(ECO_CHECKS)/flat_ir/top/report.json: $(ECO_TOP)/final/flux_readout.def $(ECO_P
 # stands in its place.
 eco-check-flat-ir: $(ECO_CHECKS)/flat_ir/top/report.json
 	@$(call eco_make,check-flat-ir,-o $(abspath $(ECO_CHECKS))/flat_ir/top/report.json)
+
+# Write the hand-off views of the current release, 1.1
+# The views of release 1.0 come first under build/handoff, since the ECO
+# starts from its layout; those of release 1.1 then stand under
+# build/eco/handoff.
+handoff: handoff-1.0
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-source eco-partition eco-handoff
+	@echo "handoff: release 1.1 views in $(ECO_HANDOFF), release 1.0 views in $(HANDOFF)"
 
 # Collect the hand-off views of release 1.1, as the release's handoff does
 # The top's netlist, LEF and wires come from its final database, which

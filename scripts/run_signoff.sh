@@ -102,7 +102,7 @@ polarity_both_corners() {
 }
 
 # Rebuild both levels to GDS and the hand-off views
-step flow make place-partition gds-partition views-partition place-top gds-top handoff
+step flow make place-partition gds-partition views-partition place-top gds-top handoff-1.0
 
 # Sign off both levels of release 1.0 in the background
 start_chain release_signoff release_signoff
@@ -123,7 +123,7 @@ step equivalence make equiv-partition equiv-top EQUIV_PARTITION_NETLIST=build/fl
 step eco_flow make eco-source eco-partition eco-synth-partition eco-gds-top
 start_chain eco_signoff eco_signoff
 step eco_model python3 build/eco/src/model/test_flux_model.py
-step eco_handoff make eco-handoff
+step eco_handoff make handoff
 step eco_scan_shift make eco-check-scan-shift
 step eco_mbist_netlist make eco-check-mbist-netlist
 step eco_mbist_netlist_timed make eco-check-mbist-netlist-timed

@@ -219,7 +219,8 @@ lists with their versions and the steps they run.
 | `make signoff` | both levels rebuilt to GDS with the hand-off views, the ECO of release 1.1 applied, the sign-off command on all four configurations under the release bars (each level's partition before its top, on 7 cores each, in the background beside the own checks), and every own check; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` instead |
 | `make gds-partition views-partition gds-top` | both levels to GDS, with the partition's views |
 | `make final-top` | the top to its final database, DEF and netlist, without the GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/`, after `check-gds-cells` and `check-handoff-lef` |
+| `make handoff` | the hand-off views of release 1.1 (GDS, LEF, Liberty, netlist, SPEF and SDC) under `build/eco/handoff/`, after those of release 1.0 under `build/handoff/`; each set after its `check-gds-cells` and `check-handoff-lef`, and the ECO applied on the way |
+| `make handoff-1.0` | the hand-off views of release 1.0 alone, under `build/handoff/` |
 | `make equiv-partition equiv-top` | equivalence of the netlists to the RTL |
 | `make check-layout` | flat timing, die figures, the flat drop and the GDS cells of both levels (`doc/checks.rst`) |
 | `make check-scan-shift check-mbist-netlist` | the gate-level runs of the final netlist (`tests/README.rst`) |
@@ -228,7 +229,7 @@ lists with their versions and the steps they run.
 | `make check-floorplan-top check-route` | the floorplan and routed-result checks |
 | `make eco-source` | the sources of release 1.1: `eco/*.patch` applied to a copy under `build/eco/src/` |
 | `make eco-partition eco-synth-partition` | the ECO on the released partition, with its GDS, views, timing, spare reach and changed paths, and the synthesis of the patched RTL |
-| `make eco-gds-top eco-handoff` | the top of release 1.1 and its hand-off views under `build/eco/handoff/` |
+| `make eco-gds-top eco-handoff` | the top of release 1.1 and its hand-off views under `build/eco/handoff/`, once the ECO partition is built |
 | `make eco-check-layout` | flat timing, die figures, the flat drop and the GDS cells with the ECO partition |
 | `make eco-check-scan-shift eco-check-mbist-netlist-timed eco-check-polarity-timed eco-equiv-partition` | the gate-level and equivalence checks of release 1.1 (`tests/README.rst`) |
 | `make drc-top` | the kit's DRC deck on the merged top GDS, about 50 minutes |
