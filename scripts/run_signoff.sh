@@ -88,10 +88,13 @@ eco_signoff() {
 
 # Run the timed polarity run at both corners side by side
 # The ECO source is in place from the step before, so the two makes build
-# nothing and share no file; each corner writes a folder of its own.
+# nothing; each corner writes a folder of its own. Both makes write the
+# same digest file of the ECO source first, so the second starts a minute
+# after the first, once the first is in its simulation.
 polarity_both_corners() {
   make eco-check-polarity-timed ECO_POLARITY_CORNERS=fast > "$logs/eco_polarity_timed_fast.log" 2>&1 &
   local fast=$!
+  sleep 60
   make eco-check-polarity-timed ECO_POLARITY_CORNERS=slow > "$logs/eco_polarity_timed_slow.log" 2>&1
   local slow_status=$?
   wait "$fast"
