@@ -254,6 +254,15 @@ Own checks on the top's netlist with the ECO partition in all four places:
        no timing row judged, 30 minutes of simulation a corner);
        ``make eco-check-polarity-timed-fault``, with the flip input tied
        low, fails with 340 errors, as it should
+   * - ``make eco-check-polarity-timed ECO_BENCH_TEST=polarity``, each
+       corner in a make of its own with its own ``ECO_GATECHECK``
+     - the whole polarity run with the layout's delays, on the final ECO
+       netlist, passes at the fast and the slow corner: 768 events
+       generated and delivered, 2,707 to 2,710 flux words checked a
+       partition, the write windows' 24 decisions a partition alike at
+       both values, TRIGGER written in the clear walks after a core reset
+       and after an MBIST run; no timing row judged outside reset
+       (3,458 s and 3,394 s of simulation)
    * - ``make eco-equiv-partition``
      - the ECO synthesis and the ECO layout are equivalent to the patched
        RTL; the layout is equivalent to the synthesis register by

@@ -268,3 +268,11 @@ Runs
      - incremental route
      - sign-off DRC, LVS and antenna pass at both levels
      - partition 830,028, top 252,737 (sign-off cell area)
+   * - releases 1.0 and 1.1, clean checkout of 18224e4 beside the project's folder, all four configurations under the release bars
+     - GDS and hand-off views of both releases, sign-off of all four configurations, every own check
+     - 1.0: partition +0.223, top +0.283, +0.069 flat; 1.1: partition +0.233, top +0.280, +0.085 flat
+     - 0.000
+     - partition +0.058, top +0.067 (sign-off), +0.031 flat (fast), in both releases
+     - as the rows above (identical DEF files)
+     - sign-off DRC, LVS and antenna pass in all four configurations
+     - partition 830,028, top 252,737 (sign-off cell area)

@@ -12,42 +12,35 @@ APB registers and MBIST.
 
 ![Routed top level](runs/flux_readout_routed.png)
 
-**Release 1.1** adds `TRIGGER.POLARITY` (bit 17 of partition offset
-0x04), which makes the slope trigger fire on falling slopes, as a
-metal-only ECO on the routed partition of release 1.0 (`doc/eco.rst`,
-`runs/2026-12-25-polarity-eco.rst`). The RTL, bench and model changes are
-patches in `eco/`, which `make eco-source` applies to a copy; `rtl/`,
-`tb/`, `model/` and the flow scripts of release 1.0 are unchanged, and
-`make` still builds release 1.0. The ECO adds, removes, moves and resizes
-no cell: seven spares and one exclusive OR of the partition's own logic
-are rewired on the metal layers. Both configurations of release 1.1,
-`signoff/flux_partition_eco.toml` and `signoff/flux_readout_eco.toml`,
-ended **SIGNOFF PASS** in the working build, on the ECO layout of commit
-`ac6af2c` with the patches of commit `2ff9956`; their figures are in
-`runs/signoff.csv`. A `make signoff` of all four configurations from a
-clean checkout has not been run, so release 1.1 is not yet released, and
-the targets table below keeps the figures of release 1.0. The figures of
-release 1.1 from the working build:
+**Release 1.1** is commit `18224e4`. It adds `TRIGGER.POLARITY` (bit 17
+of partition offset 0x04), which makes the slope trigger fire on falling
+slopes, as a metal-only ECO on the routed partition of release 1.0
+(`doc/eco.rst`, `runs/2026-12-25-polarity-eco.rst`). The RTL, bench and
+model changes are patches in `eco/`, which `make eco-source` applies to a
+copy; `rtl/`, `tb/`, `model/` and the flow scripts of release 1.0 are
+unchanged, and `make` still builds release 1.0 with its final DEF files
+byte for byte those of release 1.0. The ECO adds, removes, moves and
+resizes no cell: seven spares and one exclusive OR of the partition's own
+logic are rewired on the metal layers. One `make signoff` from a clean
+checkout of `18224e4`, cloned beside the project's folder so that the lock
+comparison ran, rebuilt release 1.0, applied the ECO, and ended
+**SIGNOFF PASS** under the release bars on all four configurations
+(`signoff/flux_partition.toml`, `signoff/flux_readout.toml`,
+`signoff/flux_partition_eco.toml`, `signoff/flux_readout_eco.toml`); all
+26 steps, every own check included, passed in 105 minutes
+(`runs/2026-12-25-release-1.1.rst`). Later commits change only documents
+and run records. `make handoff` writes the views of release 1.1 under
+`build/eco/handoff/`; what changes for an integrator is in
+`doc/integration.rst` (Release 1.1): nothing at the pins, one more
+register in partition scan chain 2.
 
-| Target | Release 1.1, working build | Run |
-| --- | --- | --- |
-| core clock, slow corner | partition +0.233 ns, top +0.280 ns (sign-off); flat +0.085 ns | sign-off runs, `make eco-check-flat-timing` |
-| hold, fast corner | partition +0.058 ns, top +0.067 ns (sign-off); flat +0.031 ns | as above |
-| trigger decision path | +0.171 ns (release 1.0: +0.459 ns) | `build/eco/flux_partition/final/paths.after.slow.txt` |
-| cells added, removed, moved, resized | 0, 0, 0, 0 | sign-off `frozen` and `goals` |
-| static IR drop | partition 0.31% at 118.44 mW, top 0.83% at 499.58 mW; flat 1.44% and 1.24% (1.80% and 1.55% at 1.25 times) | sign-off runs, `make eco-check-flat-ir` |
-| bench, coverage, mutants, gatesim with the polarity run | pass; mutants partition 26 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | sign-off runs |
-| DRC, LVS, antenna on the ECO GDS | pass at both levels | sign-off runs |
-| equivalence to the patched synthesis and RTL | proved (sign-off `equiv`; `rtl` rests on random runs for 397 points, as in release 1.0) | sign-off runs |
-| hand-off model | worst setup +0.009 ns, hold +0.020 ns (slow) | `make eco-handoff` |
-| spares left | 1,137 of 1,144; clusters within 149.85 um | `make eco-check-die`, `spare_reach.py` |
-
-**Release 1.0** is commit `ea745c5`, the last change to the layout, the
-flow and the checks; later commits change only documents and run records.
-Both levels ended **SIGNOFF PASS** under the release bars in one
-`make signoff` from a clean checkout of `ea745c5`, and every own check
-passed in that run (`runs/2026-12-25-release.rst`). `signoff/pending` is
-empty.
+**Release 1.0** is commit `ea745c5`, the last change to its layout, flow
+and checks. Both levels ended **SIGNOFF PASS** under the release bars in
+one `make signoff` from a clean checkout of `ea745c5`, and every own check
+passed in that run (`runs/2026-12-25-release.rst`). To build release 1.0
+alone, check out `ea745c5` and run `make signoff`; at `18224e4`,
+`make gds-partition views-partition gds-top handoff-1.0` builds the same
+layout and its views. `signoff/pending` is empty.
 
 Both levels are built by `make` to a routed, filled GDS on the die of
 3721.44 x 2763.18 um (10,283,009 um2, 1.347 : 1), which meets the outline
@@ -63,15 +56,18 @@ synthesis does not see it.
 
 ## Targets
 
-Figures come from the clean-checkout run of `make signoff` at commit
-`ea745c5` unless the run column names another. `runs/table.rst` lists
-every run, and `runs/signoff.csv` holds the recorded sign-off figures.
+Figures are those of release 1.1 and come from the clean-checkout run of
+`make signoff` at commit `18224e4` (`runs/2026-12-25-release-1.1.rst`)
+unless the run column names another; where release 1.0 differs, its figure
+from the same run follows. `runs/table.rst` lists every run, and
+`runs/signoff.csv` holds the recorded sign-off figures of all four
+configurations.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | die outline | at most 10,300,000 um2, 1.25 to 1.35 : 1 | 3721.44 x 2763.18 um, 10,283,009 um2, 1.347 : 1 | `make check-die` |
-| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.223 ns, top +0.283 ns (sign-off, every mode); flat +0.069 ns | sign-off runs, `make check-flat-timing` |
-| hold, fast corner, 50 ps uncertainty | met | partition +0.058 ns, top +0.067 ns (sign-off); flat +0.031 ns | as above |
+| core clock, slow corner, 5% OCV, 200 ps uncertainty | 6.666 ns | partition +0.233 ns, top +0.280 ns (sign-off, every mode); flat +0.085 ns. Release 1.0: +0.223, +0.283 and +0.069 ns | sign-off runs, `make eco-check-flat-timing`, `make check-flat-timing` |
+| hold, fast corner, 50 ps uncertainty | met | partition +0.058 ns, top +0.067 ns (sign-off); flat +0.031 ns; the same in both releases | as above |
 | throughput | 2 samples a cycle a partition | 2.0 | bench `workload` |
 | last sample to flux word | 33 cycles or fewer | 30 | bench `workload` |
 | insertion delay, pin to any flop or memory | 5.1 ns at most | 4.394 ns | `make check-flat-timing`, slow corner |
@@ -79,20 +75,24 @@ every run, and `runs/signoff.csv` holds the recorded sign-off figures.
 | plain channel width | 40 um at most | 39.84 um | `make check-die` |
 | starting utilization | 62% | die 62.9% of the placed design; partition 68.2% | `make check-die`, floorplan check |
 | cells | 118,000 in all, 25,500 a partition | about 45,500 a partition without buffers and ties, about 8,100 at the top | partition placement, top synthesis |
-| static IR drop, peak-workload power | partition 0.5%, top 1.1%, flat 2% at 1.25 times | partition 0.31% at 118.44 mW; top 0.83% at 499.6 mW; flat 1.44% and 1.24% (1.80% and 1.55% at 1.25 times) | sign-off runs, `make check-flat-ir` |
-| electrical limits | met | both levels pass | sign-off runs |
+| static IR drop, peak-workload power | partition 0.5%, top 1.1%, flat 2% at 1.25 times | partition 0.31% at 118.44 mW; top 0.83% at 499.58 mW (release 1.0: 499.57 mW); flat 1.44% and 1.24% (1.80% and 1.55% at 1.25 times) | sign-off runs, `make eco-check-flat-ir` |
+| electrical limits | met | all four configurations pass | sign-off runs |
 | global Metal2 density | 35% at least | 35.37% of the die with fill | the kit's density table in `make drc-top`, sign-off `drc` |
-| antenna, DRC, LVS | clean, no waivers | both levels pass; the stricter antenna reading of the merged top flags no marker | sign-off runs, `make antenna-strict-top` |
+| antenna, DRC, LVS | clean, no waivers | all four configurations pass, on the ECO GDS for release 1.1; the stricter antenna reading flags no marker on the merged top of release 1.0, and was not run on that of release 1.1 | sign-off runs, `make antenna-strict-top` |
 | decap | 4% of cell area a partition | 4.42% | `make check-die` |
 | spare gates and scan flops | 1% of instances, within 150 um | 2.15%, 149.85 um | `make check-die` |
-| coverage, lines and branches | 90% | pass on both levels | sign-off runs |
+| coverage, lines and branches | 90% | pass in all four configurations | sign-off runs |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | sign-off runs |
-| scan shift through every chain at 25 MHz | no mismatch | passes | `make check-scan-shift` |
-| MBIST on the final netlist | passes | STATUS 0xA, MBIST_FAIL 0, at zero delay and with the layout's delays at the fast and slow corners | `make check-mbist-netlist check-mbist-netlist-timed` |
-| four-state reset run | no unknown after reset | passes on the RTL and on the final netlists | `make check-four-state-netlist` |
-| equivalence of the routed netlists | proved | both levels equivalent | `make equiv-partition equiv-top` |
-| hand-off timing model | optimism within the uncertainty | worst setup +0.009 ns, hold +0.020 ns; with an `sg13g2_buf_4` on every input +0.004 ns and +0.018 ns (slow corner) | `make check-model` |
-| hand-off GDS and LEF | one definition a cell; pins as in the GDS | pass | `make check-gds-cells check-handoff-lef` |
+| scan shift through every chain at 25 MHz | no mismatch | passes; partition chain 2 is 1,470 registers long in release 1.1 (1,469) | `make eco-check-scan-shift`, `make check-scan-shift` |
+| MBIST on the final netlist | passes | STATUS 0xA, MBIST_FAIL 0, at zero delay and with the layout's delays at the fast and slow corners, in both releases | `make eco-check-mbist-netlist eco-check-mbist-netlist-timed`, and the release 1.0 targets |
+| four-state reset run | no unknown after reset | passes on the RTL and on the final netlists of both releases | `make eco-check-four-state-netlist check-four-state-netlist` |
+| equivalence of the routed netlists | proved | release 1.1: the ECO partition's synthesis and layout equivalent to the patched RTL, and the layout to the synthesis register by register; release 1.0: both levels equivalent to the RTL | `make eco-equiv-partition`, `make equiv-partition equiv-top` |
+| hand-off timing model | optimism within the uncertainty | worst setup +0.009 ns, hold +0.020 ns; with an `sg13g2_buf_4` on every input +0.004 ns and +0.018 ns (slow corner), in both releases | `make handoff` |
+| hand-off GDS and LEF | one definition a cell; pins as in the GDS | pass in both releases; the partition's LEF of release 1.1 is byte for byte that of 1.0 | `make handoff` |
+| `TRIGGER.POLARITY` (release 1.1) | falling pulses caught at 1 and missed at 0, rising ones missed at 1; a slope at THRESHOLD fires at 0 and not at 1, THRESHOLD - 1 fires at 1; bit 17 reads back and resets to 0; a change allowed in every state | passes on the patched RTL (sign-off `bench` of both ECO configurations) and in gatesim of the ECO netlists; with the layout's delays the register and decision parts pass at both corners (941 events), and the whole run on the same netlist (768 events, `runs/2026-12-25-release-1.1.rst`); with the flip input tied low the run fails with 340 errors | sign-off runs, `make eco-check-polarity-timed`, `make eco-check-polarity-timed-fault` |
+| metal-only ECO | no cell added, removed, moved or resized; base layers kept | 0, 0, 0, 0; `frozen` passes 7 of 7 items against the released partition DEF; 32 nets rerouted | sign-off `frozen` and `goals` |
+| trigger decision path (release 1.1) | met | +0.171 ns at the slow corner (release 1.0: +0.459 ns) | `build/eco/flux_partition/final/paths.after.slow.txt` |
+| spares left after the ECO | the spare rule stands | 1,137 of 1,144 free; clusters within 149.85 um of every point | `make eco-check-die`, `spare_reach.py` |
 
 ## Status
 
@@ -138,7 +138,7 @@ Closed:
   (`runs/2026-12-25-port-buffers.rst`);
 - CI stops at the top's final netlist, without the GDS fill.
 
-Closed for release 1.1 (working build):
+Closed for release 1.1 (commit `18224e4`):
 - `TRIGGER.POLARITY` in the specification (Slope trigger) and the interface
   document (Partition registers), with the reference model, the RTL and
   the bench as patches in `eco/`;
@@ -161,17 +161,27 @@ Closed for release 1.1 (working build):
   the layout's delays at both corners, and equivalence of the ECO netlist to the patched
   synthesis and RTL, each with a broken copy that fails;
 - CI applies the patches, runs the patched bench, the ECO's layout stage
-  and its equivalence check.
+  and its equivalence check;
+- `make signoff` from a clean checkout of `18224e4` beside the project's
+  folder: all four configurations SIGNOFF PASS under the release bars, the
+  lock comparison run in each, and every own check passed
+  (`runs/2026-12-25-release-1.1.rst`); `make handoff` writes the views of
+  release 1.1;
+- the whole polarity run with the layout's delays (about an hour a
+  corner) passes at both corners on the final ECO netlist.
 
 Open, or listed:
-- release 1.1 is not released: `make signoff` of all four configurations
-  from a clean checkout beside the project's folder has not been run;
 - the top's `[frozen]` table starts from the released top's netlist, not
   its database, because the sign-off command refuses a start that equals
-  the final layout, which the top of release 1.1 keeps unchanged;
+  the final layout, which the top of release 1.1 keeps unchanged, and its
+  reader stops on the layout flow's database; the top's placement, pins
+  and base layers are kept by construction, not by that check;
+- the partition's `[frozen]` table names no `except`, since the sign-off
+  command refuses exceptions that match no change; the spares used are
+  named in a comment of `signoff/flux_partition_eco.toml`;
 - the timed polarity targets run the register and decision parts of the
-  polarity run (about 30 minutes a corner); the whole run, about an hour a
-  corner, was not repeated on the final ECO layout;
+  polarity run (about 20 minutes a corner); `make signoff` does not run
+  the whole run, which passed on the same netlist outside that run;
 - `tb/README.rst` and `model/README.rst` belong to the frozen sources and
   do not describe the polarity run; `doc/eco.rst` does;
 - after the ECO, the farthest point of the partition from a free
@@ -194,8 +204,10 @@ Open, or listed:
 - the design has about 190,000 cells, against the specification's estimate
   of 118,000, because `LANES` stays at 2; each level stays inside its own
   cell limit (`doc/physical.rst`, cell count and lanes);
-- flat setup holds +0.069 ns, on paths inside the partitions' ports that
-  the top's clock does not move;
+- flat setup holds +0.085 ns in release 1.1 (+0.069 ns in 1.0), on a
+  path inside the partitions' trigger that the top's clock does not move;
+- the kit's decks beyond sign-off ran on the merged top of release 1.0
+  only, not on that of release 1.1;
 - the partition's own Metal2 holds 35.27% with its fill, barely above the
   kit's 35% minimum; the whole die holds 35.37%;
 - CI (`make check`) builds both levels through detailed routing and the
@@ -204,7 +216,8 @@ Open, or listed:
   10 minutes), the whole sign-off, the timed gate-level runs or the hand-off
   checks, to stay near 30 minutes; `make signoff` runs them all;
 - the sign-off command's lock comparison reads N/A in a checkout outside
-  the project's own folder, as in the clean-checkout run.
+  the project's own folder, as in the clean-checkout run of release 1.0;
+  the clean-checkout run of release 1.1 stood beside it and passed it.
 
 ## Using the repository
 
