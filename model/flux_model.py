@@ -206,6 +206,7 @@ class Partition:
         self.quanta = 1
         self.threshold = 0x7FFF
         self.enable = False
+        self.polarity = False
         self.taps = 15
         self.record_set = 0
         self.dropped = 0
@@ -249,6 +250,7 @@ class Partition:
         elif offset == TRIGGER_OFFSET:
             self.threshold = signed(value, 16)
             self.enable = bool(value >> 16 & 1)
+            self.polarity = bool(value >> 17 & 1)
         elif offset == RECORD_OFFSET:
             self.taps = value & 0xFF
             self.record_set = value >> 8 & 1
@@ -268,7 +270,8 @@ class Partition:
         if offset == RAMP_OFFSET:
             return self.quanta
         if offset == TRIGGER_OFFSET:
-            return unsigned(self.threshold, 16) | int(self.enable) << 16
+            return (unsigned(self.threshold, 16) | int(self.enable) << 16
+                    | int(self.polarity) << 17)
         if offset == RECORD_OFFSET:
             return self.taps | self.record_set << 8
         if offset == PSTATUS_OFFSET:
@@ -384,7 +387,10 @@ class Partition:
             count = state >> 12 & 7
             recent = [signed(history >> (16 * n), 16) for n in range(4)]
             slope = signed(word - recent[1], 16)
-            if not (self.enable and count >= 4 and slope >= self.threshold):
+
+            # at POLARITY 1 fire strictly below the threshold
+            crossed = (slope >= self.threshold) != self.polarity
+            if not (self.enable and count >= 4 and crossed):
                 self.history[lane][channel] = unsigned(
                     history << 16 | unsigned(word, 16), 64)
                 self.trigger_state[lane][channel] = min(count + 1, 4) << 12

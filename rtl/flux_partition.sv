@@ -133,6 +133,7 @@ module flux_partition #(
   // configuration
   logic [15:0] trigger_threshold;
   logic        trigger_enable;
+  logic        trigger_polarity;
   logic [7:0]  record_taps;
   logic        record_set;
   logic        template_req;
@@ -414,6 +415,7 @@ module flux_partition #(
     .state_write_addr   (state_write_addr),
     .state_wdata        (state_wdata),
     .trigger_enable     (trigger_enable),
+    .trigger_polarity   (trigger_polarity),
     .trigger_threshold  (trigger_threshold),
     .record_taps        (record_taps),
     .record_set         (record_set),
@@ -499,6 +501,7 @@ module flux_partition #(
     .ramp_quanta       (ramp_quanta),
     .trigger_threshold (trigger_threshold),
     .trigger_enable    (trigger_enable),
+    .trigger_polarity  (trigger_polarity),
     .record_taps       (record_taps),
     .record_set        (record_set),
     .queue_dropped     (queue_dropped),

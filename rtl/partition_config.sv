@@ -18,6 +18,7 @@ module partition_config #(
   output logic [4:0]  ramp_quanta,
   output logic [15:0] trigger_threshold,
   output logic        trigger_enable,
+  output logic        trigger_polarity,
   output logic [7:0]  record_taps,
   output logic        record_set,
 
@@ -115,7 +116,7 @@ module partition_config #(
   always_comb begin
     case (address_q[1:0])
       2'd0:    register_rdata = {27'd0, ramp_quanta};
-      2'd1:    register_rdata = {15'd0, trigger_enable, trigger_threshold};
+      2'd1:    register_rdata = {14'd0, trigger_polarity, trigger_enable, trigger_threshold};
       2'd2:    register_rdata = {23'd0, record_set, record_taps};
       default: register_rdata = {16'd0, dropped};
     endcase
@@ -217,6 +218,7 @@ module partition_config #(
       ramp_quanta       <= 5'd1;
       trigger_threshold <= 16'h7FFF;
       trigger_enable    <= 1'b0;
+      trigger_polarity  <= 1'b0;
       record_taps       <= 8'd15;
       record_set        <= 1'b0;
     end else if (register_write) begin
@@ -227,6 +229,7 @@ module partition_config #(
         2'd1: begin
           trigger_threshold <= wdata_q[15:0];
           trigger_enable    <= wdata_q[16];
+          trigger_polarity  <= wdata_q[17];
         end
         2'd2: begin
           record_taps <= wdata_q[7:0];

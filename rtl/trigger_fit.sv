@@ -23,6 +23,7 @@ module trigger_fit #(
 
   // configuration
   input  logic        trigger_enable,
+  input  logic        trigger_polarity,
   input  logic [15:0] trigger_threshold,
   input  logic [7:0]  record_taps,
   input  logic        record_set,
@@ -132,6 +133,7 @@ module trigger_fit #(
   logic [63:0] decide_history;
   logic [15:0] slope;
   logic [17:0] baseline_sum;
+  logic        slope_above;
   logic        fire;
   logic [1:0]  lane_fire;
   logic [14:0] lane_baseline [2];
@@ -472,10 +474,13 @@ module trigger_fit #(
                       + {{2{decide_history[31]}}, decide_history[31:16]}
                       + {{2{decide_history[47]}}, decide_history[47:32]}
                       + {{2{decide_history[63]}}, decide_history[63:48]};
+
+  // Invert the compare for falling pulses, which fire strictly below the threshold
+  assign slope_above = $signed(slope) >= $signed(trigger_threshold);
   assign fire = trigger_enable
              && !decide_trigger[15]
              && decide_trigger[14:12] >= 3'd4
-             && $signed(slope) >= $signed(trigger_threshold);
+             && (slope_above ^ trigger_polarity);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
