@@ -92,6 +92,9 @@ if {![llength $violators]} {
 }
 
 # Size up the drivers
+# A memory's output pin has no stronger twin, so a buffer is put at the pin
+# instead and takes the whole wire.
+set pin_buffer sg13g2_buf_4
 set touched {}
 set sized {}
 foreach item $violators {
@@ -103,11 +106,43 @@ foreach item $violators {
   }
   set old [[$inst getMaster] getName]
   set new [stronger $old]
+  if {$new eq "" && [[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "eco: $pin has no pin shape to place a buffer at"
+    }
+
+    # Step out of the macro and its pin-edge halo from the nearest edge
+    set box [$inst getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set step [expr {12 * $units}]
+    set edges [list \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]] \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $pin_buffer \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_load -net_name eco_load]
+    set buffer [$block findInst [get_full_name $buffer]]
+    $buffer setPlacementStatus PLACED
+    dict set sized [$buffer getName] [list $pin $pin_buffer [expr {$load * $share}] $limit]
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+    continue
+  }
   if {$new eq ""} {
     error "eco: $name ($old) has no stronger twin for a load of [format %.1f [expr {1000 * $load * $share}]] fF"
   }
   replace_cell $name $new
-  dict set sized $name [list $old $new [expr {$load * $share}] $limit]
+  dict set sized [$inst getName] [list $old $new [expr {$load * $share}] $limit]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -140,7 +175,7 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-check_placement
+check_placement -verbose -report_file_name $work/placement.rpt
 
 # Route the touched nets again, on the layers of the partition's settings
 set ::env(MIN_ROUTING_LAYER) Metal2
