@@ -127,7 +127,8 @@ each rising edge of ``core_clk``, and a beat with ``sample_tvalid`` low is
 ignored, whatever ``sample_tuser`` holds. ``ramp_start`` counts once for
 each rising edge, and once if it is already high when the core reset ends.
 ``mbist_run`` passes through a synchronizer, and a level that is high
-through the reset is not an edge. ``test_mode`` is static.
+through the reset is not an edge. Hold ``mbist_run`` high and then low for
+at least 20 ns (three ``core_clk`` cycles) each. ``test_mode`` is static.
 
 Streams
 -------
@@ -315,7 +316,7 @@ read-only register is ignored. Memory windows are read and written in
      - 512
    * - ``CAPTURE_STATUS``
      - 0, 1, 2
-     - armed, triggered, done
+     - armed, triggered, done (done clears armed)
      - 0
    * - ``CAPTURE_STATUS``
      - 25:16
@@ -333,8 +334,10 @@ An armed capture writes every flux word of the selected channel into the
 capture memory, sample n at index n mod 1024. It is triggered by the first
 event of the selected channel that the merge takes, or by
 ``CAPTURE_CTRL.TRIGGER``. It then writes ``CAPTURE_POST`` more samples,
-stops and sets done. The oldest sample is then at the write pointer. Sample
-n is read at 0x1000 + 2n, two samples a word, sample 2w in the low half.
+stops and sets done. The oldest sample is then at the write pointer. Under
+load the merge can take the event after the channel's next flux word, so the
+window can hold one more sample before the trigger. Sample n is read at
+0x1000 + 2n, two samples a word, sample 2w in the low half.
 Reads of words not yet written return an undefined value. A write of ARM
 and TRIGGER together arms and then triggers, a TRIGGER while not armed is
 ignored, and an event that the merge takes counts as a trigger even when
@@ -400,7 +403,8 @@ word first.
 A write to the sums window is ignored, and a read of lane 1 at
 ``LANES`` = 1 returns 0, both without an error. During MBIST a sum read is
 answered at once with an undefined value, and a template access waits
-until the run ends.
+until the run ends. A run overwrites every memory, so write the templates
+again after it.
 
 Partition sums: the word at offset 0x800 + 4 (256 l + 2 c + s) is the
 completed sum of lane l and channel c, I for s = 0 and Q for s = 1, of the
@@ -477,12 +481,15 @@ Partition ports
    * - ``event_tready``
      - in
      - 1
-     - the merge takes the event
+     - a one-cycle take. The partition still shows the taken event in the
+       next cycle, so ``event_tready`` must be low in the cycle after a take.
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 11, 32
-     - request, held until ``cfg_ack``; word address within the partition's
-       8 KiB
+     - request, held until ``cfg_ack`` and then low for at least one cycle
+       before the next request. A request that falls before ``cfg_ack`` is
+       abandoned. ``cfg_addr`` is a word address within the partition's
+       8 KiB.
    * - ``cfg_ack``, ``cfg_rdata``, ``cfg_error``
      - out
      - 1, 32, 1

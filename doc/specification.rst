@@ -59,6 +59,10 @@ discarded until the first beat with ``sample_tuser``. A ``sample_tuser`` that
 arrives early or late therefore restarts the period at once, and a missing
 one leaves the period at its nominal length. A channel whose sample 31 is
 cut off by an early ``sample_tuser`` gives no flux word for that period.
+Because the release of ``core_rst_n`` passes through the reset
+synchronizers, a beat sampled at any of the first four rising edges of
+``core_clk`` after ``core_rst_n`` rises can be ignored. From the fifth edge
+on, every beat counts.
 
 Every period start toggles the period parity, which selects the sum bank.
 The period tag is a 4-bit number kept by the partition for each period. A
@@ -201,13 +205,15 @@ Events
 
 A closed record yields its energy ``ET`` and an arrival-time fraction
 
-   F = sign(ED) sign(ET) min(floor(|ED| 4096 / |ET|), 32767)
+   F = sign(ED) sign(ET) min(floor(\|ED\| 4096 / \|ET\|), 32767)
 
 as signed 16-bit, with F = 0 when ET = 0 and the sign negative when exactly
 one of ED and ET is negative. The event carries partition, lane, channel,
 the period tag of the period whose flux word closed it, ET and F. The
 arrival of the pulse is the record's first period, which is the close
-period less ``RECORD.TAPS``, plus F / 4096 of a period.
+period less ``RECORD.TAPS``, plus F / 4096 of a period. A period cut short
+before channel 127 is skipped by every record open across it, which then
+closes one period later.
 
 The partition's queue holds 16 events. An event that finds it full is
 dropped and counted in ``PSTATUS.DROPPED``.
@@ -217,9 +223,10 @@ cycles, and writes each event as two 64-bit beats into the event FIFO. The
 timestamp is the 48-bit ramp period count of the close, extended from the
 event's tag: with ``R`` the count that the top latched at that partition's
 last ``sample_tuser``, the timestamp is R + sext4(tag - R[3:0]), so an event
-may be up to 8 periods behind or 7 ahead of ``R``. Whole events that find no
-room for both beats in the FIFO are dropped and counted in
-``EVENT_DROP``. Events of one partition leave in the order they closed.
+may be up to 8 periods behind or 7 ahead of ``R``. Timestamps are right as
+long as no more than seven ``sample_tuser`` in a row are missing. Whole
+events that find no room for both beats in the FIFO are dropped and counted
+in ``EVENT_DROP``. Events of one partition leave in the order they closed.
 
 Memories and their schedules
 ----------------------------
@@ -361,9 +368,10 @@ The controller runs March C- over every memory at once, first on port A of
 every macro (the only port of a single-port macro) and then on port B of
 every two-port macro, with solid backgrounds of all zeros and all ones. A
 run is started by a rising edge of ``mbist_run`` or by a write of 1 to
-``MBIST_CTRL.START``. It raises ``mbist_done`` at its end and holds it until
-the next start. ``mbist_fail`` and ``MBIST_STATUS.FAIL`` are the OR of the
-30 sticky fail flags, which stand in ``MBIST_FAIL`` one bit a macro.
+``MBIST_CTRL.START``. A start while a run is busy is ignored. A run raises
+``mbist_done`` at its end and holds it until the next start. ``mbist_fail``
+and ``STATUS`` bit 2 are the OR of the 30 sticky fail flags, which
+stand in ``MBIST_FAIL`` one bit a macro.
 
 The datasheet allows no access in the cycle before and the cycle after
 ``BIST_EN`` changes, so each collar holds the functional and BIST ``MEN``
@@ -373,9 +381,13 @@ At the start of a run the sample stream is discarded, the walk is ended,
 every queued event is discarded and counted as dropped, except an event
 already in the output flops, which completes, and the FIFO and capture
 pointers are reset. At the end the clear walk runs, and the stream resumes
-at the next ``sample_tuser``. A run that starts before the clear walk of the
+at the next ``sample_tuser``. ``STATUS`` bit 3 is set in the cycle in which
+bit 1 is set and stays set until the walk ends, so every read after a
+passing run returns 0xA until then. A run that starts before the clear walk of the
 previous run has begun holds that walk off; the walk then runs once, at the
-end of the later run, and ``STATUS`` bit 3 reads 1 throughout.
+end of the later run, and ``STATUS`` bit 3 reads 1 throughout. A run that
+starts after the clear walk has begun ends that walk. ``STATUS`` bit 3 then
+reads 0 until the later run ends, and a whole walk runs after it.
 
 Resets
 ------
@@ -396,7 +408,9 @@ reset.
        and open records are lost, ``flux_tvalid`` and ``event_tvalid`` are
        low, and samples are ignored. The APB side answers core addresses
        with an error. After release the clear walk runs and the stream
-       starts at the next ``sample_tuser``.
+       starts at the next ``sample_tuser``. The template memory keeps its
+       contents, except a word that a host write was writing when the reset
+       came.
    * - ``presetn``
      - ``SCRATCH`` returns to 0 and a waiting transfer is abandoned. The
        core domain runs on and keeps its registers. A write that the core
