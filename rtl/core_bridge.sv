@@ -79,6 +79,11 @@ module core_bridge (
   logic [2:0]  cfg_quiet;
   logic [15:0] period_high;
 
+  logic        done_last;
+  logic        run_end;
+  logic        walk_owed;
+  logic        walk_flag;
+
   // Synchronize the request
   sync_bit u_request_sync (
     .clk   (clk),
@@ -97,6 +102,28 @@ module core_bridge (
     end
   end
 
+  // Hold the clear walk flag until a partition shows the walk
+  // The partitions raise clear_busy a few cycles after the controller's done
+  // and after the release of reset, so STATUS bit 3 is set from the cycle in
+  // which done rises, and from reset, until clear_busy is seen.
+  assign run_end = mbist_done && !done_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_last <= 1'b0;
+      walk_owed <= 1'b1;
+    end else begin
+      done_last <= mbist_done;
+      if (run_end) begin
+        walk_owed <= 1'b1;
+      end else if (|clear_busy) begin
+        walk_owed <= 1'b0;
+      end
+    end
+  end
+
+  assign walk_flag = walk_owed || run_end || (|clear_busy);
+
   // Decode the address
   assign partition_window = access_addr[13];
   assign partition = access_addr[12:11];
@@ -110,7 +137,7 @@ module core_bridge (
     top_mapped = 1'b1;
     top_rdata = '0;
     case (access_addr[3:0])
-      STATUS: top_rdata = {28'd0, |clear_busy, mbist_fail, mbist_done, mbist_running};
+      STATUS: top_rdata = {28'd0, walk_flag, mbist_fail, mbist_done, mbist_running};
       MBIST_CTRL: top_rdata = '0;
       MBIST_FAIL: top_rdata = {2'd0, macro_fail};
       EVENT_DROP: top_rdata = {16'd0, drop_count};
