@@ -73,9 +73,9 @@
       "+test=tuser",
       "+test=backpressure",
       "+test=host_access",
-      "+test=mbist",
+      "+test=mbist,status",
       "+test=capture",
-      "+test=review",
+      "+test=review,polarity",
       "+test=quadrants",
       "+test=test_mode"
     ]

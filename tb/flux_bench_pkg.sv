@@ -135,7 +135,8 @@ package flux_bench_pkg;
   // slope trigger and record fit, one flux word of one channel
   function automatic bit fit_step(inout logic [15:0] state, inout logic [63:0] history,
                                   input logic [15:0] word, input bit enable,
-                                  input logic [15:0] threshold, input logic [7:0] taps,
+                                  input logic [15:0] threshold, input bit polarity,
+                                  input logic [7:0] taps,
                                   input logic [15:0] template, input logic [15:0] derivative,
                                   output int energy, output int slope_sum);
     int count, tap, baseline, excess;
@@ -147,7 +148,9 @@ package flux_bench_pkg;
     if (!state[15]) begin
       count = int'(state[14:12]);
       slope = word - history[31:16];
-      if (enable && count >= 4 && $signed(slope) >= $signed(threshold)) begin
+
+      // POLARITY 1 fires strictly below the threshold
+      if (enable && count >= 4 && (($signed(slope) >= $signed(threshold)) != polarity)) begin
         baseline = (int'($signed(history[15:0])) + int'($signed(history[31:16])) +
                     int'($signed(history[47:32])) + int'($signed(history[63:48]))) >>> 3;
         state = {1'b1, 15'(baseline)};

@@ -117,6 +117,10 @@ module flux_readout_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // time of the last core_clk edge
+  real core_edge_ns;
+  always @(posedge core_clk) core_edge_ns = $realtime;
+
   // ---------------------------------------------------------------------------
   // Register shadows and the bench's model of the core
   // ---------------------------------------------------------------------------
@@ -125,6 +129,7 @@ module flux_readout_tb;
   int          quanta    [4];
   logic [15:0] threshold [4];
   bit          enable    [4];
+  bit          polarity  [4];
   logic [7:0]  taps      [4];
   bit          set_in_use[4];
   logic [31:0] template_word [4][2][256];
@@ -171,6 +176,15 @@ module flux_readout_tb;
   logic [15:0] trigger_state[4][2][128];
   logic [63:0] history  [4][2][128];
   int          fire_index[4][2][128];
+
+  // A TRIGGER write planned inside the walk of a period: channels before the first of the
+  // window decide with the old POLARITY, channels after the last with the new one, and the
+  // window between them holds the decisions that may meet the transfer.
+  int          switch_period[4];
+  int          switch_first [4];
+  int          switch_last  [4];
+  bit          switch_value [4];
+  int          switch_either[4];
 
   // expected outputs
   typedef struct packed {
@@ -234,6 +248,7 @@ module flux_readout_tb;
       quanta[p]     = 1;
       threshold[p]  = 16'h7FFF;
       enable[p]     = 1'b0;
+      polarity[p]   = 1'b0;
       taps[p]       = 8'd15;
       set_in_use[p] = 1'b0;
     end
@@ -261,6 +276,7 @@ module flux_readout_tb;
     clear_expected();
     clear_channel_state();
     reset_registers();
+    for (int p = 0; p < 4; p++) switch_period[p] = -1;
     events_generated = 0;
     events_delivered = 0;
     events_lost = 0;
@@ -340,17 +356,47 @@ module flux_readout_tb;
     return derivative ? word[31:16] : word[15:0];
   endfunction
 
+  // A decision that may meet a TRIGGER write can use either POLARITY, so the bench
+  // arranges these channels to come out the same at both values and checks that they do.
+  function automatic void check_either_polarity(int p, int l, int c, logic [15:0] word, int lane_tap);
+    logic [15:0] state_old, state_new;
+    logic [63:0] history_old, history_new;
+    int          energy_old, energy_new, slope_old, slope_new;
+    bit          closed_old, closed_new;
+
+    state_old = trigger_state[p][l][c];
+    state_new = state_old;
+    history_old = history[p][l][c];
+    history_new = history_old;
+    closed_old = fit_step(state_old, history_old, word, enable[p], threshold[p], polarity[p], taps[p],
+                          lane_template(p, lane_tap, 1'b0), lane_template(p, lane_tap, 1'b1),
+                          energy_old, slope_old);
+    closed_new = fit_step(state_new, history_new, word, enable[p], threshold[p], switch_value[p],
+                          taps[p], lane_template(p, lane_tap, 1'b0), lane_template(p, lane_tap, 1'b1),
+                          energy_new, slope_new);
+    if (closed_old != closed_new || state_old !== state_new || history_old !== history_new ||
+        energy_old != energy_new || slope_old != slope_new)
+      fail($sformatf("bench: p%0d l%0d c%0d decides by POLARITY inside the window of a TRIGGER write",
+                     p, l, c));
+    switch_either[p]++;
+  endfunction
+
   // trigger and fit of one channel in the walk
   function automatic void walk_channel(int p, int c, logic [15:0] words[2]);
     for (int l = 0; l < 2; l++) begin
       int          lane_tap, energy, slope_sum;
-      bit          closed, was_open;
+      bit          closed, was_open, lane_polarity;
       event_entry_t item;
 
       was_open = trigger_state[p][l][c][15];
       lane_tap = was_open ? int'(history[p][l][c][63:56]) : 0;
+      lane_polarity = polarity[p];
+      if (switch_period[p] == period_index[p] && c >= switch_first[p]) begin
+        if (c <= switch_last[p]) check_either_polarity(p, l, c, words[l], lane_tap);
+        lane_polarity = switch_value[p];
+      end
       closed = fit_step(trigger_state[p][l][c], history[p][l][c], words[l], enable[p],
-                        threshold[p], taps[p], lane_template(p, lane_tap, 1'b0),
+                        threshold[p], lane_polarity, taps[p], lane_template(p, lane_tap, 1'b0),
                         lane_template(p, lane_tap, 1'b1), energy, slope_sum);
       if (!was_open && (closed || trigger_state[p][l][c][15])) fire_index[p][l][c] = period_index[p];
       if ((closed || trigger_state[p][l][c][15]) && !template_known[p][set_in_use[p]][lane_tap])
@@ -813,6 +859,7 @@ module flux_readout_tb;
 
   bit     done_previous;
   int     done_rises;
+  longint done_rise_cycle;
 
   always @(negedge core_clk) if (bench_key == BENCH_KEY) begin
     if (check_outputs && core_rst_n && cycle - release_cycle > 4) begin
@@ -821,6 +868,7 @@ module flux_readout_tb;
       if (!mbist_done && done_previous) done_fall_cycle = cycle;
       if (mbist_done && !done_previous) begin
         done_rises++;
+        done_rise_cycle = cycle;
         run_cycles = (done_fall_cycle >= 0) ? int'(cycle - done_fall_cycle) : -1;
         done_fall_cycle = -1;
         if (mbist_active) model_mbist_end();
@@ -918,6 +966,7 @@ module flux_readout_tb;
         OFFSET_TRIGGER: begin
           threshold[p] = value[15:0];
           enable[p] = value[16];
+          polarity[p] = value[17];
         end
         OFFSET_RECORD: begin
           taps[p] = value[7:0];
@@ -974,7 +1023,7 @@ module flux_readout_tb;
   function automatic logic [31:0] partition_register(int p, logic [15:0] offset);
     case (offset)
       OFFSET_RAMP:    return {27'd0, 5'(quanta[p])};
-      OFFSET_TRIGGER: return {15'd0, enable[p], threshold[p]};
+      OFFSET_TRIGGER: return {14'd0, polarity[p], enable[p], threshold[p]};
       OFFSET_RECORD:  return {23'd0, set_in_use[p], taps[p]};
       default:        return '0;
     endcase
@@ -1059,6 +1108,39 @@ module flux_readout_tb;
     while (!(gen_period[p] > period || (gen_period[p] == period && gen_beat[p] >= beat)))
       @(posedge core_clk);
   endtask
+
+  // generator, ramp strobe and sink settings of a fresh run
+  function automatic void stream_defaults();
+    drop_mode = 1'b0;
+    ready_mode = READY_HIGH;
+    ready_permille = 1000;
+    swing = 0.12;
+    ramp_auto = 1'b0;
+    ramp_lead = 1500;
+    ramp_request = 1'b0;
+    ramp_pending = 1'b0;
+    ramp_force = 1'b0;
+    ramp_level = 1'b0;
+    gen_idle_tuser = 1'b0;
+    gen_idle_tuser_high = 1'b0;
+    gen_edge = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b0;
+      gen_restart[p] = 1'b0;
+      gen_block[p] = 1'b0;
+      gen_delay[p] = 0;
+      gen_beat[p] = 0;
+      gen_length[p] = PERIOD_BEATS;
+      gen_period[p] = 0;
+      gen_first[p] = 1'b1;
+      gen_gap[p] = 0;
+      gen_quanta[p] = 1;
+      for (int n = 0; n < 64; n++) begin
+        schedule_length[p][n] = PERIOD_BEATS;
+        schedule_tuser[p][n] = 1'b1;
+      end
+    end
+  endfunction
 
   task automatic stream_start(int p, int delay);
     gen_period[p]  = -1;
@@ -1185,11 +1267,13 @@ module flux_readout_tb;
     return int'($signed(pulsed - steady));
   endfunction
 
-  // pulse height whose slope is exactly the target
+  // pulse height whose slope is exactly the target, falling for a negative target
   task automatic tune_pulse(int p, int l, int c, int period, int target);
+    real sign;
+    sign = (target < 0) ? -0.0001 : 0.0001;
     for (int step = 500; step < 4500; step++) begin
-      if (predicted_slope(p, l, c, real'(step) * 0.0001) == target) begin
-        add_pulse(p, l, c, period, real'(step) * 0.0001);
+      if (predicted_slope(p, l, c, real'(step) * sign) == target) begin
+        add_pulse(p, l, c, period, real'(step) * sign);
         return;
       end
     end
@@ -2604,7 +2688,753 @@ module flux_readout_tb;
     check_period_count();
   endtask
 
+  // 13: TRIGGER.POLARITY, its register bit, the decision at both values, and changes while
+  // records are open, in the middle of a walk and during the clear walks
+  localparam int POLARITY_MARGIN = 60;
+  localparam int SLOT_CYCLES     = 30;
+
+  // lanes of a range of channels, the pulse they take and whether they open a record at it
+  typedef struct {
+    int    partition;
+    int    first;
+    int    last;
+    int    period;
+    int    sign;
+    bit    fires;
+    string what;
+  } lane_group_t;
+
+  lane_group_t lane_groups[$];
+  logic [15:0] register_list[$];
+  bit          status_done;
+
+  // a sign of 0 adds no pulse, for steady flux and for lanes tuned on their own
+  function automatic void plan_lanes(int p, int first, int last, int period, int sign, bit fires,
+                                     string what);
+    lane_group_t group;
+    group.partition = p;
+    group.first = first;
+    group.last = last;
+    group.period = period;
+    group.sign = sign;
+    group.fires = fires;
+    group.what = what;
+    lane_groups.push_back(group);
+  endfunction
+
+  task automatic add_planned_pulses();
+    foreach (lane_groups[n])
+      if (lane_groups[n].sign != 0)
+        for (int c = lane_groups[n].first; c <= lane_groups[n].last; c++)
+          for (int l = 0; l < 2; l++)
+            add_pulse(lane_groups[n].partition, l, c, lane_groups[n].period,
+                      real'(lane_groups[n].sign) * (0.15 + 0.25 * random_real()));
+  endtask
+
+  // every lane of a group opens a record in the walk of its period, or none does
+  function automatic void check_planned_lanes(int period);
+    foreach (lane_groups[n]) begin
+      lane_group_t group;
+      int          fired, lanes;
+      group = lane_groups[n];
+      if (group.period != period) continue;
+      fired = 0;
+      lanes = 2 * (group.last - group.first + 1);
+      for (int c = group.first; c <= group.last; c++)
+        for (int l = 0; l < 2; l++) fired += int'(fire_index[group.partition][l][c] == period);
+      note($sformatf("polarity: p%0d %s, channels %0d to %0d: %0d of %0d lanes fired in period %0d",
+                     group.partition, group.what, group.first, group.last, fired, lanes, period));
+      if (fired != (group.fires ? lanes : 0))
+        fail($sformatf("bench: p%0d %s fired %0d of %0d lanes in period %0d, expected %0d",
+                       group.partition, group.what, fired, lanes, period, group.fires ? lanes : 0));
+    end
+  endfunction
+
+  task automatic write_trigger(int p, int trigger_threshold, bit trigger_polarity);
+    reg_write(partition_base(p) + OFFSET_TRIGGER, {14'd0, trigger_polarity, 1'b1, 16'(trigger_threshold)});
+  endtask
+
+  // value of a register that keeps one, from the shadows
+  function automatic logic [31:0] register_shadow(logic [15:0] address);
+    int p;
+    if (address >= 16'h8000) begin
+      p = int'(address - 16'h8000) / 16'h2000;
+      return partition_register(p, address - partition_base(p));
+    end
+    case (address)
+      ADDR_ID:             return ID_VALUE;
+      ADDR_SCRATCH:        return scratch;
+      ADDR_STATUS:         return {30'd0, status_done, 1'b0};
+      ADDR_PERIOD_LO:      return ramp_count[31:0];
+      ADDR_PERIOD_HI:      return {16'd0, ramp_count[47:32]};
+      ADDR_CAPTURE_SELECT: return {22'd0, capture_select};
+      ADDR_CAPTURE_POST:   return {22'd0, capture_post};
+      default:             return '0;
+    endcase
+  endfunction
+
+  // every register with a value, the dropped counts and STATUS with no run or walk
+  task automatic check_registers(string what);
+    foreach (register_list[n])
+      reg_expect(register_list[n], register_shadow(register_list[n]), what);
+  endtask
+
+  task automatic polarity_registers();
+    logic [31:0] written[$] = '{32'h0002_0000, 32'hFFFF_FFFF, 32'hFFFD_FFFF, 32'hFFFE_8001, 32'h0001_0190};
+    logic [31:0] read[$]    = '{32'h0002_0000, 32'h0003_FFFF, 32'h0001_FFFF, 32'h0002_8001, 32'h0001_0190};
+
+    note("polarity: TRIGGER bit 17 from reset, written alone and with every other bit");
+    register_list = '{ADDR_ID, ADDR_SCRATCH, ADDR_STATUS, ADDR_MBIST_FAIL, ADDR_EVENT_DROP, ADDR_PERIOD_LO,
+                      ADDR_PERIOD_HI, ADDR_CAPTURE_SELECT, ADDR_CAPTURE_POST, ADDR_CAPTURE_STATUS};
+    for (int p = 0; p < 4; p++)
+      for (int offset = 0; offset < 16; offset += 4)
+        register_list.push_back(partition_base(p) + 16'(offset));
+    status_done = 1'b0;
+    wait_release_accept();
+    check_registers("polarity: at the start");
+    reg_write(ADDR_SCRATCH, 32'h1701_5EED);
+    reg_write(ADDR_CAPTURE_SELECT, 32'h2A5);
+    reg_write(ADDR_CAPTURE_POST, 32'h133);
+    for (int p = 0; p < 4; p++) configure_partition(p, 3 + 2 * p, 100 * p - 150, p % 2, 4 + p, p / 2);
+
+    // each write changes its own partition's TRIGGER and nothing else
+    for (int p = 0; p < 4; p++)
+      foreach (written[n]) begin
+        reg_write(partition_base(p) + OFFSET_TRIGGER, written[n]);
+        if (partition_register(p, OFFSET_TRIGGER) !== read[n])
+          fail($sformatf("bench: the TRIGGER shadow of p%0d holds %08h after a write of %08h",
+                         p, partition_register(p, OFFSET_TRIGGER), written[n]));
+        reg_expect(partition_base(p) + OFFSET_TRIGGER, read[n], "TRIGGER after a write");
+        check_registers($sformatf("polarity: after TRIGGER of p%0d written with %08h", p, written[n]));
+      end
+
+    // presetn keeps POLARITY, and a core reset clears it
+    for (int p = 0; p < 4; p++) write_trigger(p, 200 + p, 1'b1);
+    align_pclk();
+    presetn_pulse(100.0);
+    align_pclk();
+    check_registers("polarity: after presetn");
+    note("polarity: POLARITY 1 in every partition kept through presetn, then a core reset");
+    align_pclk();
+    core_reset_assert();
+    #150.0;
+    core_reset_release();
+    wait_release_accept();
+    check_reset_values("polarity: after a core reset");
+  endtask
+
+  // falling and rising pulses, and slopes at and below the threshold, with each threshold at
+  // both polarities; then every POLARITY flips between two walks while records are open
+  task automatic polarity_decisions();
+    int     ramp_quanta[4] = '{1, 3, 5, 2};
+    int     thresholds[4] = '{-400, 400, 400, -400};
+    bit     polarities[4] = '{1, 0, 1, 0};
+    longint quiet;
+    int     open;
+    int     boundary[$];
+
+    note("polarity: falling and rising pulses and the exact threshold at both polarities");
+    for (int p = 0; p < 4; p++) begin
+      reg_write(partition_base(p) + OFFSET_RAMP, 32'(ramp_quanta[p]));
+      write_trigger(p, thresholds[p], polarities[p]);
+      reg_write(partition_base(p) + OFFSET_RECORD, {23'd0, 1'(p % 2), 8'd2});
+      gen_quanta[p] = ramp_quanta[p];
+      note($sformatf("polarity: p%0d POLARITY %0d THRESHOLD %0d", p, polarities[p], thresholds[p]));
+    end
+    load_all_templates(3);
+
+    // A slope fires at POLARITY 0 where it is at least THRESHOLD and at 1 where it is below.
+    // After the walk of period 4 every POLARITY flips, and the walk of period 5 decides on
+    // the pulses of period 5 at the new value.
+    lane_groups.delete();
+    for (int p = 0; p < 4; p++) begin
+      plan_lanes(p, 0, 15, 4, -1, polarities[p], "falling pulses");
+      plan_lanes(p, 16, 31, 4, 1, !polarities[p], "rising pulses");
+      plan_lanes(p, 32, 32, 4, 0, !polarities[p], "slope at THRESHOLD");
+      plan_lanes(p, 33, 33, 4, 0, polarities[p], "slope at THRESHOLD - 1");
+      plan_lanes(p, 34, 127, 4, 0, (thresholds[p] < 0) != polarities[p], "steady flux");
+    end
+    for (int p = 0; p < 2; p++) begin
+      plan_lanes(p, 64, 79, 5, -1, !polarities[p], "falling pulses after the change");
+      plan_lanes(p, 80, 95, 5, 1, polarities[p], "rising pulses after the change");
+      plan_lanes(p, 96, 127, 5, 0, (thresholds[p] < 0) == polarities[p], "steady flux after the change");
+    end
+    for (int p = 2; p < 4; p++) begin
+      plan_lanes(p, 64, 79, 5, -1, 1'b0, "falling pulses in open records");
+      plan_lanes(p, 80, 95, 5, 1, 1'b0, "rising pulses in open records");
+    end
+    setup_channels(0, 0, 0.0, 0.0);
+    add_planned_pulses();
+
+    // Tune channel 32 to THRESHOLD and 33 to THRESHOLD - 1 in a loop over a queue. The
+    // simulator unrolls a loop of fixed length, which would build the search for every lane.
+    for (int n = 0; n < 16; n++) boundary.push_back(n);
+    foreach (boundary[n])
+      tune_pulse(boundary[n] / 4, (boundary[n] / 2) % 2, 32 + boundary[n] % 2, 4,
+                 thresholds[boundary[n] / 4] - boundary[n] % 2);
+    ramp_auto = 1'b1;
+    stream_start_all(1);
+    report_periods(0, 0, 4);
+    wait_beat(0, 5, 200);
+    check_planned_lanes(4);
+
+    // flip every POLARITY once the walk of period 4 has ended and before the next one starts
+    quiet = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (last_word_period[p] != 4) fail($sformatf("bench: p%0d has not sent period 4", p));
+      if (last_word_cycle[p] + WALK_CYCLES + POLARITY_MARGIN > quiet)
+        quiet = last_word_cycle[p] + WALK_CYCLES + POLARITY_MARGIN;
+    end
+    while (cycle < quiet) @(posedge core_clk);
+    open = 0;
+    for (int p = 0; p < 4; p++)
+      for (int l = 0; l < 2; l++)
+        for (int c = 0; c < CHANNELS; c++) open += int'(trigger_state[p][l][c][15]);
+    note($sformatf("polarity: every POLARITY flips between the walks of periods 4 and 5, %0d records open",
+                   open));
+    if (open == 0) fail("bench: no record open as POLARITY changes");
+    for (int p = 0; p < 4; p++) write_trigger(p, thresholds[p], !polarities[p]);
+    for (int p = 0; p < 4; p++)
+      if (gen_period[p] != 5) fail($sformatf("bench: the TRIGGER writes reached the walk of period 5 of p%0d", p));
+
+    // the walk of period 5 decides at the new values, and the records open at the change
+    // close in period 6
+    wait_beat(0, 6, 200);
+    check_planned_lanes(5);
+    wait_beat(0, 8, 10);
+    finish_stream("polarity decisions", 6000);
+    expect_all_delivered("polarity decisions");
+  endtask
+
+  // TRIGGER written in the clear walk after a core reset, then flipped in the middle of a walk
+  task automatic polarity_walks();
+    int          ramp_quanta[4] = '{2, 1, 3, 1};
+    int          thresholds[4] = '{-400, 400, -400, 400};
+    bit          polarities[4] = '{1, 0, 1, 0};
+    logic [31:0] value;
+    longint      written;
+
+    note("polarity: TRIGGER written in the clear walk after a core reset");
+    align_pclk();
+    core_reset_assert();
+    #150.0;
+    align_pclk();
+    core_reset_release();
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++) write_trigger(p, thresholds[p], polarities[p]);
+    written = cycle - release_cycle;
+    reg_read(ADDR_STATUS, value);
+    note($sformatf("polarity: TRIGGER of every partition written by %0d cycles after the release, then STATUS %08h",
+                   written, value));
+    if (value[3] !== 1'b1) fail($sformatf("polarity: STATUS %08h shows no clear walk after the TRIGGER writes", value));
+    wait_release_accept();
+    for (int p = 0; p < 4; p++) begin
+      reg_write(partition_base(p) + OFFSET_RAMP, 32'(ramp_quanta[p]));
+      reg_write(partition_base(p) + OFFSET_RECORD, {23'd0, 1'(p % 2), 8'd2});
+      gen_quanta[p] = ramp_quanta[p];
+    end
+    check_registers("polarity: after the clear walk");
+
+    // Channels 48 to 59 fire in period 4 and stay open through the walk of period 5, in
+    // which every POLARITY flips while the walk passes them, so that no decision there
+    // depends on it. Channels 80 to 87 take a pulse of the other sign. The same pulses in
+    // period 5 on channels 0 to 15 and 88 to 103 fire before the window and not after it,
+    // and steady flux the other way, from channel 60 on.
+    lane_groups.delete();
+    for (int p = 0; p < 4; p++) begin
+      int sign;
+      sign = polarities[p] ? -1 : 1;
+      plan_lanes(p, 48, 59, 4, sign, 1'b1, "pulses of the sign that POLARITY catches");
+      plan_lanes(p, 80, 87, 4, -sign, 1'b0, "pulses of the other sign");
+      plan_lanes(p, 0, 47, 4, 0, 1'b0, "steady flux");
+      plan_lanes(p, 60, 79, 4, 0, 1'b0, "steady flux");
+      plan_lanes(p, 88, 127, 4, 0, 1'b0, "steady flux");
+      plan_lanes(p, 0, 15, 5, sign, 1'b1, "pulses before the window");
+      plan_lanes(p, 16, 47, 5, 0, 1'b0, "steady flux before the window");
+      plan_lanes(p, 60, 79, 5, 0, 1'b1, "steady flux right after the window");
+      plan_lanes(p, 80, 87, 5, 0, 1'b1, "pulse tails after the window");
+      plan_lanes(p, 88, 103, 5, sign, 1'b0, "pulses after the window");
+      plan_lanes(p, 104, 127, 5, 0, 1'b1, "steady flux after the window");
+    end
+    setup_channels(0, 0, 0.0, 0.0);
+    add_planned_pulses();
+    ramp_auto = 1'b1;
+    stream_start_all(1);
+    report_periods(0, 0, 4);
+    wait_beat(0, 5, 200);
+    check_planned_lanes(4);
+    for (int p = 0; p < 4; p++) begin
+      switch_period[p] = 5;
+      switch_first[p] = 48;
+      switch_last[p] = 59;
+      switch_value[p] = !polarities[p];
+      switch_either[p] = 0;
+    end
+
+    // flip every POLARITY from the slot of channel 51 on, each write inside the window
+    for (int p = 0; p < 4; p++)
+      while (last_word_period[p] != 5) @(posedge core_clk);
+    while (cycle < last_word_cycle[0] + SLOT_CYCLES * 51) @(posedge core_clk);
+    for (int p = 0; p < 4; p++) begin
+      longint start, finish;
+      align_pclk();
+      start = cycle;
+      write_trigger(p, thresholds[p], !polarities[p]);
+      finish = cycle;
+      note($sformatf("polarity: p%0d TRIGGER write from %0d to %0d cycles after the word of channel 127",
+                     p, start - last_word_cycle[p], finish - last_word_cycle[p]));
+      if (start < last_word_cycle[p] + SLOT_CYCLES * switch_first[p] + POLARITY_MARGIN ||
+          finish > last_word_cycle[p] + SLOT_CYCLES * (switch_last[p] + 1) - POLARITY_MARGIN)
+        fail($sformatf("bench: the TRIGGER write of p%0d left the slots of channels %0d to %0d",
+                       p, switch_first[p], switch_last[p]));
+    end
+
+    // before the window the old value decides, after it the new one
+    wait_beat(0, 6, 200);
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("polarity: p%0d %0d decisions in the window of the write came out alike at both values",
+                     p, switch_either[p]));
+      if (switch_either[p] != 2 * (switch_last[p] - switch_first[p] + 1))
+        fail($sformatf("bench: the window of p%0d held %0d decisions", p, switch_either[p]));
+      switch_period[p] = -1;
+    end
+    check_planned_lanes(5);
+    wait_beat(0, 8, 10);
+    finish_stream("polarity walks", 6000);
+    expect_all_delivered("polarity walks");
+  endtask
+
+  // TRIGGER written in the clear walk after an MBIST run
+  task automatic polarity_mbist();
+    int          thresholds[4] = '{-400, 400, -400, 400};
+    bit          polarities[4] = '{1, 0, 1, 0};
+    logic [31:0] value;
+    longint      done;
+
+    note("polarity: TRIGGER written in the clear walk after an MBIST run");
+    block_tuser_all();
+    model_mbist_start();
+    reg_write(ADDR_MBIST_CTRL, 32'd1);
+    wait_mbist_end("polarity");
+    done = cycle;
+    status_done = 1'b1;
+    for (int p = 0; p < 4; p++) write_trigger(p, thresholds[p], polarities[p]);
+    reg_read(ADDR_STATUS, value);
+    note($sformatf("polarity: TRIGGER of every partition written by %0d cycles after the run, then STATUS %08h",
+                   cycle - done, value));
+    if (value[3] !== 1'b1) fail($sformatf("polarity: STATUS %08h shows no clear walk after the TRIGGER writes", value));
+    wait_release_accept();
+    drop_mode = 1'b0;
+    for (int p = 0; p < 4; p++) reg_write(partition_base(p) + OFFSET_RECORD, {23'd0, 1'(p % 2), 8'd0});
+    load_all_templates(1);
+    check_registers("polarity: after MBIST");
+
+    // records of one tap close in their trigger walk
+    lane_groups.delete();
+    for (int p = 0; p < 4; p++) begin
+      plan_lanes(p, 0, 15, 4, -1, polarities[p], "falling pulses");
+      plan_lanes(p, 16, 31, 4, 1, !polarities[p], "rising pulses");
+      plan_lanes(p, 32, 127, 4, 0, 1'b0, "steady flux");
+    end
+    setup_channels(0, 0, 0.0, 0.0);
+    add_planned_pulses();
+    stream_start_all(1);
+    report_periods(0, 0, 4);
+    wait_beat(0, 5, 200);
+    check_planned_lanes(4);
+    wait_beat(0, 5, 3990);
+    finish_stream("polarity after MBIST", 3000);
+    expect_all_delivered("polarity after MBIST");
+  endtask
+
+  task automatic test_polarity();
+    polarity_registers();
+    polarity_decisions();
+    polarity_walks();
+    polarity_mbist();
+  endtask
+
+  // 14: STATUS after resets and around the end of MBIST runs
+  localparam int  STATUS_FIRST      = -16;
+  localparam int  STATUS_LAST       = 2;
+  localparam real STATUS_STEP_MIN   = 0.9;
+  localparam real STATUS_STEP_MAX   = 0.98;
+  localparam real HELD_STEP_MAX     = 1.2;
+  localparam int  HELD_READS        = 4;
+
+  real    core_ns;
+  real    pclk_ns;
+  int     pin_rise_cycles;
+  longint clear_first;
+  longint clear_last;
+
+  task automatic measure_clocks();
+    real edge_ns;
+    @(posedge core_clk);
+    edge_ns = $realtime;
+    @(posedge core_clk);
+    core_ns = $realtime - edge_ns;
+    @(negedge pclk);
+    edge_ns = $realtime;
+    align_pclk();
+    pclk_ns = $realtime - edge_ns;
+  endtask
+
+  // core cycle count at a later time, and how far into its cycle that time lies
+  function automatic longint cycle_at(real at, output real phase);
+    real    elapsed;
+    longint edges;
+    elapsed = (at - core_edge_ns) / core_ns;
+    edges = longint'($floor(elapsed));
+    phase = elapsed - real'(edges);
+    return cycle + edges;
+  endfunction
+
+  // Choose the pclk edge of the next read and the cycle of the pin edge that starts its run.
+  // A pclk edge keeps nearly the same place in its core cycle for many cycles (the drift is
+  // 2 ps a pclk cycle at 6.666 ns), so the edge is searched for, such that the read starts
+  // step_min to step_max core cycles later against the rise of mbist_done than the one before.
+  // `lead` is the number of cycles from the pin edge to that rise.
+  function automatic bit plan_read(bit first_read, int first, real previous, real step_min, real step_max,
+                                   int lead, output real at, output longint pin, output real position);
+    real    phase;
+    longint edge_cycle;
+    int     offset;
+    for (int n = 1; n < 20000; n++) begin
+      at = $realtime + real'(n) * pclk_ns;
+      edge_cycle = cycle_at(at, phase);
+      if (first_read) offset = first;
+      else offset = int'($floor(previous + step_max - phase));
+      position = real'(offset) + phase;
+      pin = edge_cycle - offset - lead;
+      if ((first_read || position >= previous + step_min) && pin >= cycle + 4) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic pin_edge_at(longint at);
+    if (at < cycle + 2) fail($sformatf("bench: the mbist_run edge of cycle %0d comes too late", at));
+    do @(posedge core_clk); while (cycle < at - 1);
+    #1.7;
+    if (cycle != at) fail($sformatf("bench: mbist_run rose in cycle %0d, planned %0d", cycle, at));
+    mbist_run = 1'b1;
+  endtask
+
+  task automatic read_status_at(real at, output logic [31:0] value, output longint start,
+                                output real phase, output longint finish);
+    while ($realtime < at - pclk_ns / 2.0) align_pclk();
+    if ($realtime > at + 0.01 || $realtime < at - 0.01)
+      fail($sformatf("bench: a STATUS read planned at %0.3f ns starts at %0.3f ns", at, $realtime));
+    start = cycle_at($realtime, phase);
+    reg_read(ADDR_STATUS, value);
+    finish = cycle;
+  endtask
+
+  // a read that ends before the rise of mbist_done shows `during`, one that starts from it on
+  // shows `ended`, and one across it either
+  function automatic void check_status_read(logic [31:0] value, longint start, longint finish, longint rise,
+                                            logic [31:0] during, logic [31:0] ended, string what);
+    bit good;
+    if (finish < rise) good = value === during;
+    else if (start >= rise) good = value === ended;
+    else good = value === during || value === ended;
+    if (!good)
+      fail($sformatf("%s: STATUS %08h in a read from cycle %0d to %0d after the rise of mbist_done, expected %s",
+                     what, value, start - rise, finish - rise,
+                     finish < rise ? $sformatf("%08h", during) :
+                     start >= rise ? $sformatf("%08h", ended) : $sformatf("%08h or %08h", during, ended)));
+  endfunction
+
+  // Poll STATUS until bit 3 has stayed clear up to `bound` cycles after the cycle `from` in which
+  // the walk became owed. A read that ends within the walk's 256 cycles must show it.
+  task automatic status_walk_end(longint from, logic [31:0] owed, int bound, string what);
+    logic [31:0] value;
+    longint      start;
+    bit          cleared;
+    cleared = 1'b0;
+    do begin
+      start = cycle;
+      reg_read(ADDR_STATUS, value);
+      if (value === owed) begin
+        if (cleared)
+          fail($sformatf("%s: STATUS bit 3 set again %0d cycles after the walk became owed", what, start - from));
+        else if (start >= from + bound)
+          fail($sformatf("%s: STATUS %08h in a read from %0d cycles after the walk became owed, bound %0d",
+                         what, value, start - from, bound));
+      end else if (value === (owed & ~32'h8)) begin
+        if (!cleared) begin
+          cleared = 1'b1;
+          if (cycle <= from + CLEAR_WALK_CYCLES)
+            fail($sformatf("%s: STATUS %08h %0d cycles after the walk became owed, before a whole walk",
+                           what, value, cycle - from));
+          if (clear_first < 0 || cycle - from < clear_first) clear_first = cycle - from;
+          if (cycle - from > clear_last) clear_last = cycle - from;
+        end
+      end else begin
+        fail($sformatf("%s: STATUS %08h while the clear walk ends, expected %08h or %08h", what, value, owed,
+                       owed & ~32'h8));
+      end
+    end while (start < from + bound);
+  endtask
+
+  // reads answered with an error and data 0 until the APB side sees the core out of reset
+  task automatic status_first_read(string what);
+    logic [31:0] value;
+    bit          error, aborted;
+    int          refused;
+    refused = 0;
+    do begin
+      apb_transfer(1'b0, ADDR_STATUS, '0, value, error, aborted);
+      if (aborted) fail($sformatf("status: a STATUS read after %s aborted", what));
+      if (error) begin
+        refused++;
+        if (value !== 0) fail($sformatf("status: a STATUS read after %s answered with an error and data %08h",
+                                        what, value));
+      end
+    end while (error && refused < 20);
+    note($sformatf("status: %0d reads after %s answered with an error, then STATUS %08h", refused, what, value));
+    if (value !== 32'h8)
+      fail($sformatf("status: the first STATUS read after %s without an error reads %08h, expected 00000008",
+                     what, value));
+  endtask
+
+  task automatic status_resets();
+    note("status: both resets, then STATUS until it reads 0");
+    clear_first = -1;
+    clear_last = 0;
+    align_pclk();
+    core_reset_assert();
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    scratch = '0;
+    #200.0;
+    align_pclk();
+    core_reset_release();
+    presetn = 1'b1;
+    status_first_read("both resets");
+    status_walk_end(release_cycle, 32'h8, int'(accept_cycle - release_cycle), "status: after both resets");
+
+    note("status: core_rst_n alone");
+    align_pclk();
+    core_reset_assert();
+    #150.0;
+    align_pclk();
+    core_reset_release();
+    status_first_read("a core reset");
+    status_walk_end(release_cycle, 32'h8, int'(accept_cycle - release_cycle), "status: after a core reset");
+    note($sformatf("status: the first reads with bit 3 clear ended %0d and %0d cycles after the release",
+                   clear_first, clear_last));
+  endtask
+
+  // pin to rise of mbist_done, from a run with STATUS at 0
+  task automatic status_first_run();
+    logic [31:0] value;
+    longint      pin;
+
+    note("status: a run from mbist_run, timed from the pin edge");
+    model_mbist_start();
+    pin = cycle + 4;
+    pin_edge_at(pin);
+    fork
+      begin
+        wait_cycles(30);
+        mbist_run = 1'b0;
+        reg_read(ADDR_STATUS, value);
+        if (value !== 32'h1) fail($sformatf("status: STATUS %08h during a run, expected 00000001", value));
+      end
+      wait_mbist_end("status: first run");
+    join
+    pin_rise_cycles = int'(done_rise_cycle - pin);
+    note($sformatf("status: mbist_done rose %0d cycles after the cycle of the mbist_run edge", pin_rise_cycles));
+    status_walk_end(done_rise_cycle, 32'hA, CLEAR_WALK_CYCLES + CLEAR_HOLD_CYCLES, "status: first run");
+  endtask
+
+  // one read a run, each a little later against the rise of mbist_done
+  task automatic status_sweep(output real boundary);
+    logic [31:0] value;
+    longint      pin, start, finish, rise;
+    real         at, position, previous, phase, first_position, last_before;
+    int          reads;
+    string       what;
+
+    note($sformatf("status: one STATUS read a run, from cycle %0d to %0d of the rise of mbist_done",
+                   STATUS_FIRST, STATUS_LAST));
+    clear_first = -1;
+    clear_last = 0;
+    boundary = 1.0e9;
+    last_before = -1.0e9;
+    reads = 0;
+    previous = 0.0;
+    first_position = 0.0;
+    while (reads == 0 || previous < real'(STATUS_LAST)) begin
+      if (!plan_read(reads == 0, STATUS_FIRST, previous, STATUS_STEP_MIN, STATUS_STEP_MAX, pin_rise_cycles,
+                     at, pin, position)) begin
+        fail("bench: no pclk edge found for the next STATUS read");
+        return;
+      end
+      what = $sformatf("status: read %0d", reads);
+
+      // start the run, then read
+      model_mbist_start();
+      pin_edge_at(pin);
+      fork
+        begin
+          wait_cycles(30);
+          mbist_run = 1'b0;
+          read_status_at(at, value, start, phase, finish);
+        end
+        wait_mbist_end(what);
+      join
+      rise = done_rise_cycle;
+      if (real'(start - rise) + phase > position + 1.0e-6 || real'(start - rise) + phase < position - 1.0e-6)
+        fail($sformatf("bench: %s started %0.3f cycles after the rise of mbist_done, planned %0.3f", what,
+                       real'(start - rise) + phase, position));
+      note($sformatf("%s starts at %0.2f core cycles from the rise of mbist_done, in cycle %0d: STATUS %08h", what,
+                     position, start - rise, value));
+
+      // the end as the reads see it
+      check_status_read(value, start, finish, rise, 32'h1, 32'hA, what);
+      if (value !== 32'h1 && boundary > 1.0e8) boundary = position;
+      if (value === 32'h1) begin
+        last_before = position;
+        if (boundary < 1.0e8)
+          fail($sformatf("%s: STATUS 00000001 at %0.2f cycles, after a read at %0.2f had shown the end", what,
+                         position, boundary));
+      end
+      status_walk_end(rise, 32'hA, CLEAR_WALK_CYCLES + CLEAR_HOLD_CYCLES, what);
+      if (reads == 0) first_position = position;
+      previous = position;
+      reads++;
+    end
+    note($sformatf("status: %0d reads from %0.2f to %0.2f cycles, the last 00000001 at %0.2f, the next at %0.2f",
+                   reads, first_position, previous, last_before, boundary));
+    note($sformatf("status: the first reads with bit 3 clear ended %0d to %0d cycles after the rise",
+                   clear_first, clear_last));
+    if (boundary > 1.0e8 || last_before < -1.0e8) fail("status: the reads never met the end of a run");
+  endtask
+
+  // first run from the pin edge in cycle `pin`, and a second edge `lead` cycles from its end
+  task automatic status_pair(longint pin, int lead, string what, output bit second);
+    model_mbist_start();
+    pin_edge_at(pin);
+    fork
+      begin
+        wait_cycles(30);
+        mbist_run = 1'b0;
+        pin_edge_at(pin + pin_rise_cycles + lead);
+      end
+      wait_mbist_end($sformatf("%s, first run", what));
+    join
+    second = 1'b0;
+    repeat (16) begin
+      @(posedge core_clk);
+      if (done_fall_cycle >= 0 && !second) begin
+        second = 1'b1;
+        model_mbist_start();
+      end
+    end
+    mbist_run = 1'b0;
+  endtask
+
+  // A second run from the first mbist_run edge after a run that starts one holds off the first
+  // run's walk. One read around its end in each pair of runs.
+  task automatic status_held(real boundary);
+    logic [31:0] value;
+    longint      start, finish, rise, pin;
+    real         at, position, previous, phase;
+    int          lead, earliest, tries;
+    bit          second, refused, ended;
+    string       what;
+
+    note("status: a second run from the first mbist_run edge after a run that starts one");
+    if (reference_run_cycles <= 0 || boundary > 1.0e8) begin
+      fail("bench: no run length or end of a run was measured");
+      return;
+    end
+
+    // search from one cycle before the edge that the pin latency gives
+    lead = reference_run_cycles - pin_rise_cycles;
+    earliest = 1000;
+    refused = 1'b0;
+    tries = 0;
+    while (!(earliest < 1000 && refused) && tries < 6) begin
+      what = $sformatf("status: mbist_run %0d cycles from the end of a run", lead);
+      status_pair(cycle + 4, lead, what, second);
+      if (second) begin
+        wait_mbist_end($sformatf("%s, second run", what));
+        earliest = lead;
+        lead--;
+      end else begin
+        refused = 1'b1;
+        lead++;
+      end
+      status_walk_end(done_rise_cycle, 32'hA, CLEAR_WALK_CYCLES + CLEAR_HOLD_CYCLES, what);
+      tries++;
+    end
+    if (!(earliest < 1000 && refused)) begin
+      fail($sformatf("status: no edge of mbist_run near the end of a run %s", refused ? "started a run" :
+                     "was refused"));
+      return;
+    end
+    note($sformatf("status: the first edge to start a second run came in cycle %0d from the rise of mbist_done",
+                   earliest));
+
+    // reads around the end of the second run
+    ended = 1'b0;
+    previous = 0.0;
+    for (int n = 0; n < HELD_READS; n++) begin
+      if (!plan_read(n == 0, int'($floor(boundary)) - 2, previous, STATUS_STEP_MIN, HELD_STEP_MAX,
+                     2 * pin_rise_cycles + earliest, at, pin, position)) begin
+        fail("bench: no pclk edge found for the next STATUS read");
+        return;
+      end
+      what = $sformatf("status: held read %0d", n);
+      status_pair(pin, earliest, what, second);
+      if (!second) begin
+        fail($sformatf("%s: the mbist_run edge in cycle %0d from the end of a run started nothing", what,
+                       earliest));
+        return;
+      end
+      fork
+        begin
+          reg_read(ADDR_STATUS, value);
+          if (value !== 32'h9)
+            fail($sformatf("%s: STATUS %08h early in a run that held off a walk, expected 00000009", what, value));
+          read_status_at(at, value, start, phase, finish);
+        end
+        wait_mbist_end($sformatf("%s, second run", what));
+      join
+      rise = done_rise_cycle;
+      if (real'(start - rise) + phase > position + 1.0e-6 || real'(start - rise) + phase < position - 1.0e-6)
+        fail($sformatf("bench: %s started %0.3f cycles after the rise of mbist_done, planned %0.3f", what,
+                       real'(start - rise) + phase, position));
+      note($sformatf("%s starts at %0.2f core cycles from the rise of mbist_done, in cycle %0d: STATUS %08h", what,
+                     position, start - rise, value));
+
+      // 9 until the reads see the end, then A
+      check_status_read(value, start, finish, rise, 32'h9, 32'hA, what);
+      if (value === 32'h9 && ended)
+        fail($sformatf("%s: STATUS 00000009 after an earlier read had shown the end", what));
+      if (value !== 32'h9) ended = 1'b1;
+      status_walk_end(rise, 32'hA, CLEAR_WALK_CYCLES + CLEAR_HOLD_CYCLES, what);
+      previous = position;
+    end
+  endtask
+
+  task automatic test_status();
+    real boundary;
+    measure_clocks();
+    status_resets();
+    status_first_run();
+    status_sweep(boundary);
+    status_held(boundary);
+    retire_flushed_events();
+    drop_mode = 1'b0;
+  endtask
+
   task automatic run_test(string name);
+    if (name == "test_mode" && test_name != name) fail("test_mode runs alone, since it sets the pins from the start");
     case (name)
       "workload":     test_workload();
       "core_reset":   test_core_reset();
@@ -2618,6 +3448,8 @@ module flux_readout_tb;
       "review":       test_review();
       "quadrants":    test_quadrants();
       "test_mode":    test_test_mode();
+      "polarity":     test_polarity();
+      "status":       test_status();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2625,6 +3457,49 @@ module flux_readout_tb;
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
+
+  // The sign-off allows twelve runs, so one run can hold several tests, as in
+  // +test=review,polarity. Each test after the first starts after both resets, with the
+  // stream settings of a fresh run and its own random numbers.
+  string test_list[$];
+
+  function automatic void split_tests(string names);
+    int start;
+    start = 0;
+    for (int n = 0; n <= names.len(); n++)
+      if (n == names.len() || names[n] == ",") begin
+        test_list.push_back(names.substr(start, n - 1));
+        start = n + 1;
+      end
+  endfunction
+
+  function automatic void seed_random(string name);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20);
+    for (int n = 0; n < name.len(); n++)
+      random_state = (random_state ^ longint'(name[n])) * 64'h0000_0100_0000_01B3;
+    noise_state = random_state ^ 64'h5851_F42D_4C95_7F2D;
+    ready_state = random_state ^ 64'h1405_7B7E_F767_814F;
+    void'(random32());
+    void'(noise32());
+    void'(xorshift(ready_state));
+  endfunction
+
+  // both resets between two tests of a run
+  task automatic restart_run();
+    stream_stop_all();
+    stream_defaults();
+    align_pclk();
+    core_reset_assert();
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    scratch = '0;
+    #200.0;
+    align_pclk();
+    core_reset_release();
+    presetn = 1'b1;
+    wait_release_accept();
+  endtask
 
   task automatic finish_run();
     for (int p = 0; p < 4; p++)
@@ -2664,13 +3539,12 @@ module flux_readout_tb;
     saturated_events = 0;
     negative_events = 0;
     figure_periods = 0;
-    drop_mode = 1'b0;
-    ready_mode = READY_HIGH;
-    ready_permille = 1000;
+    stream_defaults();
     hold_pending = 1'b0;
     have_first = 1'b0;
     done_previous = 1'b0;
     done_rises = 0;
+    done_rise_cycle = -1;
     done_fall_cycle = -1;
     run_cycles = -1;
     reference_run_cycles = 0;
@@ -2682,28 +3556,8 @@ module flux_readout_tb;
     release_cycle = 0;
     accept_cycle = 0;
     core_reset_cycle = 0;
-    swing = 0.12;
-    ramp_auto = 1'b0;
-    ramp_lead = 1500;
-    ramp_request = 1'b0;
-    ramp_pending = 1'b0;
-    ramp_force = 1'b0;
-    ramp_level = 1'b0;
-    gen_idle_tuser = 1'b0;
-    gen_idle_tuser_high = 1'b0;
-    gen_edge = 1'b0;
     left_samples = '{0, 0};
     for (int p = 0; p < 4; p++) begin
-      gen_enable[p] = 1'b0;
-      gen_restart[p] = 1'b0;
-      gen_block[p] = 1'b0;
-      gen_delay[p] = 0;
-      gen_beat[p] = 0;
-      gen_length[p] = PERIOD_BEATS;
-      gen_period[p] = 0;
-      gen_first[p] = 1'b1;
-      gen_gap[p] = 0;
-      gen_quanta[p] = 1;
       position[p] = 0;
       tag[p] = 0;
       complete[p] = 1'b0;
@@ -2712,11 +3566,7 @@ module flux_readout_tb;
       flux_seen[p] = 0;
       last_word_cycle[p] = 0;
       last_word_period[p] = -1;
-      for (int n = 0; n < 64; n++) begin
-        schedule_length[p][n] = PERIOD_BEATS;
-        schedule_tuser[p][n] = 1'b1;
-        period_cycle[p][n] = 0;
-      end
+      for (int n = 0; n < 64; n++) period_cycle[p][n] = 0;
       for (int s = 0; s < 2; s++)
         for (int j = 0; j < 256; j++) begin
           template_word[p][s][j] = '0;
@@ -2735,26 +3585,28 @@ module flux_readout_tb;
     test_mode = test_name == "test_mode";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = 2000;
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20);
-    for (int n = 0; n < test_name.len(); n++)
-      random_state = (random_state ^ longint'(test_name[n])) * 64'h0000_0100_0000_01B3;
-    noise_state = random_state ^ 64'h5851_F42D_4C95_7F2D;
-    ready_state = random_state ^ 64'h1405_7B7E_F767_814F;
-    void'(random32());
-    void'(noise32());
-    void'(xorshift(ready_state));
+    split_tests(test_name);
+    seed_random(test_list[0]);
     note($sformatf("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns));
 
     fork
       begin
-        #(real'(watchdog_us) * 1000.0);
-        fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
+        #(real'(watchdog_us) * 1000.0 * test_list.size());
+        fail($sformatf("watchdog: test %s still running after %0d us", test_name,
+                       watchdog_us * test_list.size()));
         finish_run();
       end
     join_none
 
     power_on_reset();
-    run_test(test_name);
+    foreach (test_list[n]) begin
+      if (n > 0) begin
+        note($sformatf("test %s follows after both resets", test_list[n]));
+        restart_run();
+        seed_random(test_list[n]);
+      end
+      run_test(test_list[n]);
+    end
     finish_run();
   end
 
