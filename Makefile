@@ -242,7 +242,3 @@ include scripts/handoff.mk
 include scripts/layout_checks.mk
 include tests/gate_checks.mk
 include tools/equivalence.mk
-include scripts/eco.mk
-include scripts/eco_top.mk
-include tests/eco_gate_checks.mk
-include tools/eco_equivalence.mk

@@ -9,6 +9,16 @@ already holds, and no cell is added, removed, moved or resized. The top is
 not laid out again: it takes the new partition's GDS, abstract and timing
 views in all four places.
 
+Release 1.1 is built at commit ``18224e4``. From release 1.2 on, the RTL,
+the bench and the model carry the change, and both levels are laid out
+from them. The files of this ECO stay in the tree for that commit and are
+run by neither ``make`` nor CI: the patches in ``eco/``, the ECO stage in
+``flow/flux_partition_eco/``, the make includes ``scripts/eco.mk``,
+``scripts/eco_top.mk``, ``tests/eco_gate_checks.mk`` and
+``tools/eco_equivalence.mk``, and the configurations
+``signoff/flux_partition_eco.toml`` and ``signoff/flux_readout_eco.toml``.
+The targets named below are those of commit ``18224e4``.
+
 Function
 --------
 
@@ -27,7 +37,7 @@ compare in ``trigger_fit``:
               && decide_trigger[14:12] >= 3'd4
               && (slope_above ^ trigger_polarity);
 
-The sources of release 1.0 stay as they are. The RTL, bench and model
+The sources of release 1.0 stayed as they were. The RTL, bench and model
 changes are patches in ``eco/``, and ``make eco-source`` applies them to a
 copy under ``build/eco/src/``.
 

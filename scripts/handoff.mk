@@ -1,15 +1,14 @@
 # Hand-off views and the whole sign-off
 
-.PHONY: handoff-1.0 signoff check-handoff-lef check-handoff-lef-bad
+.PHONY: handoff signoff check-handoff-lef check-handoff-lef-bad
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typ fast
 
-# Collect the views of release 1.0 that an integrator of the top needs
+# Collect the views that an integrator of the top needs
 # The timing views, wires and stand-alone constraints of both levels come
 # from handoff-timing, since the top's netlist instantiates the partition.
-# make handoff writes the views of release 1.1 after these (eco_top.mk).
-handoff-1.0: gds-top check-gds-cells check-handoff-lef
+handoff: gds-top check-gds-cells check-handoff-lef
 	@echo "handoff: views of the top"
 	@mkdir -p $(HANDOFF)/flux_partition $(HANDOFF)/constraints
 	@rm -f $(addprefix $(HANDOFF)/constraints/,$(notdir $(TOP_SDC)))

@@ -61,18 +61,13 @@ finish() {
 step model python3 model/test_flux_model.py
 step four_state tools/four_state.sh rtl
 
-# Run the benches of release 1.0 and the patched bench of release 1.1 while
-# the flow builds, since they share nothing with it
-step eco_source make eco-source
+# Run the benches while the flow builds, since they share nothing with it
 begin_signoff partition_function run signoff/flux_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_partition_function
 begin_signoff top_function run signoff/flux_readout.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
-begin_signoff eco_function run signoff/flux_partition_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function
 
 step flow make place-partition gds-partition views-partition place-top route-top final-top
 finish partition_function
 finish top_function
-finish eco_function
-step eco_model python3 build/eco/src/model/test_flux_model.py
 
 signoff_step partition_early run signoff/flux_partition.toml --early build/flux_partition/place/flux_partition.def --out build/signoff/ci_partition_early
 signoff_step top_early run signoff/flux_readout.toml --early build/flux_readout/place/flux_readout.def --out build/signoff/ci_top_early
@@ -84,10 +79,6 @@ step route_results make check-route
 step scan_shift make check-scan-shift
 step mbist_netlist make check-mbist-netlist
 step equivalence make equiv-partition equiv-top EQUIV_PARTITION_NETLIST=build/flux_partition/final/flux_partition.odb EQUIV_TOP_NETLIST=build/flux_readout/route/flux_readout.odb
-
-# Release 1.1: the ECO's layout stage on the partition just built
-step eco_route make eco-route-partition
-step eco_equivalence make eco-equiv-partition
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
