@@ -154,10 +154,10 @@ reason = "held while the acknowledge is high and taken once the synchronized ack
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_bridge.*"]
+from = ["u_apb_bridge.*", "u_test_control.u_apb_reset.*"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
-reason = "a scan chain that ends on an APB register, read only in scan shift, where pclk is taken from core_clk; which register ends it follows from the stitch by location"
+reason = "a scan chain that ends on an APB register or a stage of the APB reset synchronizer, read only in scan shift, where pclk is taken from core_clk and the synchronizer is bypassed; which register ends it follows from the stitch by location"
 
 # Coverage exclusions
 [[coverage.exclude]]
