@@ -182,7 +182,7 @@ y = 12.24 to 14.24 um).
      - VSS, VDD, VSS and so on
      - VSS, y = 1207.22 to 1235.22
    * - north, MX at y = 1542.24
-     - 1647.82, VDD
+     - 1541.96, VDD
      - 2729.44, VDD
      - VDD, VSS, VDD and so on
      - VDD, y = 1527.96 to 1555.96
@@ -197,8 +197,8 @@ north row: y = 2663.62 to 2684.52 and 2689.52 to 2710.42 um). Every TopMetal2
 shape of the top stays at 30 um wide or less, above which the kit asks for
 slits.
 
-Straps and partition fill together cover 56.82 % of the die, against the
-kit's limit of 70 %.
+Straps and partition fill together cover 56.81 % of the die, against the
+kit's limit of 70 % (``build/flux_readout/final/fill.log``).
 
 Each rail is fed at five taps where the SoC's supply rings cross the north
 and south edges, at sixths of the die width, alternating along each edge.
@@ -234,7 +234,7 @@ Scan chains
 After the floorplan every top flop becomes its scan twin, and after the
 first global placement the chains are stitched by location. Top chain
 ``k`` enters at ``scan_in[k]``, runs through chain ``k mod 4`` of partition
-``k / 4`` and then through a share of the top's 2,244 flops (140 or 141),
+``k / 4`` and then through a share of the top's 2,246 flops (140 or 141),
 and leaves at ``scan_out[k]``. The spine's flops are cut into sixteen
 strips of equal count from west to east, the west half serving the chains
 of partitions 0 and 2 and the east half those of partitions 1 and 3, and
@@ -287,7 +287,7 @@ a gate's chain of small cells over long wires too low. ``pclk`` comes down
 the north channel from its pin through one
 strong cell at each end to the mux, whose output gets its own tree.
 
-.. list-table:: Clock arrival on the extracted wires, slow corner (ns), layout of commit 7b47413
+.. list-table:: Clock arrival on the extracted wires, slow corner (ns), layout of commit 9a21b1a
    :header-rows: 1
 
    * - Group
@@ -295,37 +295,37 @@ strong cell at each end to the mux, whose output gets its own tree.
      - Mean
      - Latest
    * - partition clock pins
-     - 2.63
-     - 2.80
-     - 2.97
+     - 2.67
+     - 2.84
+     - 3.01
    * - partitions' registers, by their views
-     - 3.40
-     - 3.87
-     - 4.33
+     - 3.47
+     - 3.92
+     - 4.37
    * - top's ``core_clk`` registers
-     - 3.57
-     - 3.93
-     - 4.25
-   * - top's registers behind clock gates
-     - 3.62
+     - 3.67
      - 4.00
-     - 4.31
-   * - APB registers on ``core_clk`` in test mode
-     - 3.68
-     - 3.95
+     - 4.36
+   * - top's registers behind clock gates
+     - 3.66
+     - 3.94
      - 4.23
+   * - APB registers on ``core_clk`` in test mode
+     - 3.52
+     - 3.92
+     - 4.26
 
 Insertion from ``core_clk`` to any register, partitions included, is at
-most 4.33 ns at the slow corner against the 5.1 ns allowed. The skew over
-both levels is 0.58 ns on mean arrivals and 0.92 ns with the early and late
-derates in full, of which the partitions' own tree takes 0.58 ns. The
-capture memory stands 0.29 ns and the event FIFO 0.31 ns ahead of its
+most 4.37 ns at the slow corner against the 5.1 ns allowed. The skew over
+both levels is 0.55 ns on mean arrivals and 0.91 ns with the early and late
+derates in full, of which the partitions' own tree takes 0.55 ns. The
+capture memory stands 0.13 ns and the event FIFO 0.26 ns ahead of its
 collar. These figures come from the routed top with the partition's views
 (``build/flux_readout/route/clock.txt``). ``make check-flat-timing`` reads
-both netlists with their extracted wires and gives 4.394 ns of insertion
-and 0.582 ns of skew on late arrivals (run record Port buffers at the
-pins; the skew trials are in the run record Closure on the new die:
-partition loads and flat skew, section Flat skew).
+both netlists with their extracted wires and gives 4.434 ns of insertion
+and 0.595 ns of skew on late arrivals (run record Release 1.2; the skew
+trials are in the run record Closure on the new die: partition loads and
+flat skew, section Flat skew).
 
 Routing and fill
 ----------------
@@ -360,7 +360,7 @@ Checks
 
 ``scripts/check_floorplan.py`` reads the placed DEFs of the partition and
 the top with their layout settings. It fails on a starting utilization of
-the partition outside 62 % +- 3, a pin off its edge, a macro in the wrong
+the partition outside 68 % +- 3, a pin off its edge, a macro in the wrong
 orientation or off its row, a channel over 40 um, a signal pin or wire above
 the level's ``MAX_ROUTING_LAYER``, and a flop that is not a scan flop. The
 make target ``check-floorplan-top`` runs it.

@@ -10,16 +10,14 @@ bring it up. The function, the ports and the registers are specified in the
 Flux-ramp demodulator specification and in the Interface of flux_readout.
 
 Unless a table names another source, the figures come from the layout of
-commit ``7b47413``, the current layout, and from the views that
-``make handoff-1.0`` writes from it under ``build/handoff/``. Later
-commits change no layout input of release 1.0.
+commit ``9a21b1a``, the current layout of release 1.2, and from the views
+that ``make handoff`` writes from it under ``build/handoff/`` (run record
+Release 1.2).
 
 Hand-off views
 --------------
 
-``make handoff-1.0`` collects the views of release 1.0 below, and
-``make handoff`` collects them and then those of release 1.1 (Release 1.1,
-below). ``MANIFEST`` lists every view
+``make handoff`` collects the views below. ``MANIFEST`` lists every view
 with its SHA-256 sum, and the logs of the sessions that wrote the views
 stand beside them.
 
@@ -260,46 +258,46 @@ branch currents into the tap's pin. The drop analysis ran in
    * - ``VDD``
      - north
      - (620.24, 2758.18)
-     - 79.3
+     - 80.3
    * - ``VDD``
      - south
      - (1240.48, 5.00)
-     - 98.2
+     - 98.9
    * - ``VDD``
      - north
      - (1860.72, 2758.18)
-     - 66.5
+     - 67.4
    * - ``VDD``
      - south
      - (2480.96, 5.00)
-     - 98.3
+     - 99.0
    * - ``VDD``
      - north
      - (3101.20, 2758.18)
-     - 74.1
+     - 75.2
    * - ``VSS``
      - south
      - (620.24, 5.00)
-     - 77.7
+     - 78.8
    * - ``VSS``
      - north
      - (1240.48, 2758.18)
-     - 88.7
+     - 89.3
    * - ``VSS``
      - south
      - (1860.72, 5.00)
-     - 67.3
+     - 68.2
    * - ``VSS``
      - north
      - (2480.96, 2758.18)
-     - 110.5
+     - 111.4
    * - ``VSS``
      - south
      - (3101.20, 5.00)
-     - 72.1
+     - 73.1
 
-Each rail carries 416 mA in all, which is 500 mW at 1.20 V (four
-partitions of 118.44 mW and a spine of 25.81 mW). ``make
+Each rail carries 421 mA in all, which is 505 mW at 1.20 V (four
+partitions of 119.24 mW and a spine of 27.88 mW). ``make
 report-tap-currents`` gives the currents from the drop run. The drop inside the
 macro is measured from the taps, so your rings' own drop adds to it.
 
@@ -310,17 +308,17 @@ macro is measured from the taps, so your rings' own drop adds to it.
      - ``VDD``
      - ``VSS``
    * - top's analysis, worst
-     - 9.81 mV (0.82 %)
-     - 9.94 mV (0.83 %)
+     - 9.88 mV (0.82 %)
+     - 10.20 mV (0.85 %)
    * - top's analysis, average
-     - 7.87 mV
-     - 8.60 mV
+     - 7.99 mV
+     - 8.73 mV
    * - top, partition and the partitions' TopMetal1 leg added
-     - 17.31 mV (1.44 %)
-     - 14.85 mV (1.24 %)
+     - 15.67 mV (1.31 %)
+     - 14.71 mV (1.23 %)
    * - the same at 1.25 times the power
-     - 21.64 mV (1.80 %)
-     - 18.56 mV (1.55 %)
+     - 19.58 mV (1.63 %)
+     - 18.38 mV (1.53 %)
 
 The added figure is an upper bound, because the worst points of its three
 parts do not coincide (Layout checks across both levels, section Flat
@@ -363,32 +361,32 @@ only.
      - Mean
      - Latest
    * - partition flops
-     - 23,916
-     - 4.226
-     - 4.303
-     - 4.394
+     - 23,920
+     - 4.170
+     - 4.296
+     - 4.434
    * - partition memories
      - 48
-     - 3.812
-     - 3.986
-     - 4.100
+     - 3.840
+     - 3.902
+     - 4.027
    * - top flops
-     - 2,072
-     - 4.092
-     - 4.207
-     - 4.311
+     - 2,074
+     - 4.177
+     - 4.265
+     - 4.356
    * - top memories
      - 2
-     - 3.890
-     - 3.922
-     - 3.954
+     - 3.981
+     - 3.998
+     - 4.014
    * - all
-     - 26,038
-     - 3.812
-     - 4.294
-     - 4.394
+     - 26,044
+     - 3.840
+     - 4.292
+     - 4.434
 
-The insertion delay is therefore 4.394 ns and the skew 0.582 ns at the slow
+The insertion delay is therefore 4.434 ns and the skew 0.595 ns at the slow
 corner. The memories are clocked about 0.3 ns ahead of their read
 registers on purpose, so they set the earliest arrival. The fast corner's
 flat run reports slack alone.
@@ -412,56 +410,56 @@ late arrival, which is the arrival without derates.
      - Fast max
    * - partition clock pins
      - 4
-     - 2.630
-     - 2.799
-     - 2.968
-     - 1.180
-     - 1.262
-     - 1.345
+     - 2.667
+     - 2.840
+     - 3.014
+     - 1.193
+     - 1.277
+     - 1.362
    * - partitions' registers, by their views
      - 4
-     - 3.403
-     - 3.865
-     - 4.327
-     - 1.518
-     - 1.733
-     - 1.947
+     - 3.465
+     - 3.918
+     - 4.373
+     - 1.532
+     - 1.749
+     - 1.968
    * - top's ``core_clk`` registers
-     - 1,839
-     - 3.569
-     - 3.932
-     - 4.248
-     - 1.578
-     - 1.764
-     - 1.920
+     - 1,841
+     - 3.671
+     - 4.001
+     - 4.356
+     - 1.627
+     - 1.795
+     - 1.971
    * - top's registers behind clock gates
      - 233
-     - 3.621
-     - 3.996
-     - 4.311
-     - 1.578
-     - 1.753
-     - 1.897
+     - 3.656
+     - 3.935
+     - 4.230
+     - 1.598
+     - 1.735
+     - 1.870
    * - top's ``pclk`` registers
      - 172
-     - 0.849
-     - 0.956
-     - 1.067
-     - 0.389
-     - 0.444
-     - 0.502
+     - 1.772
+     - 2.066
+     - 2.300
+     - 0.837
+     - 0.972
+     - 1.093
    * - APB registers on ``core_clk`` in test mode
      - 172
-     - 3.679
-     - 3.952
-     - 4.228
-     - 1.603
-     - 1.734
-     - 1.867
+     - 3.521
+     - 3.922
+     - 4.264
+     - 1.594
+     - 1.781
+     - 1.952
 
-In this reading the insertion to any register is at most 4.327 ns at the
-slow corner and 1.947 ns at the fast one. The skew over both levels is
-0.924 ns and 0.429 ns with the derates in full, and 0.580 ns and 0.262 ns
+In this reading the insertion to any register is at most 4.373 ns at the
+slow corner and 1.971 ns at the fast one. The skew over both levels is
+0.908 ns and 0.439 ns with the derates in full, and 0.553 ns and 0.262 ns
 on mean arrivals.
 
 The Liberty views carry the insertion delay that your timer uses as the
@@ -478,20 +476,20 @@ reference arrivals under Port budgets are the only clock figures.
      - Min at 0.174 ns transition
      - Max at 0.174 ns transition
    * - slow
-     - 3.458
-     - 4.100
-     - 3.550
-     - 4.191
+     - 3.523
+     - 4.144
+     - 3.614
+     - 4.235
    * - typ
-     - 2.220
-     - 2.639
-     - 2.294
-     - 2.713
+     - 2.254
+     - 2.674
+     - 2.328
+     - 2.749
    * - fast
-     - 1.554
-     - 1.855
-     - 1.611
-     - 1.912
+     - 1.568
+     - 1.875
+     - 1.625
+     - 1.931
 
 Port budgets
 ------------
@@ -515,44 +513,44 @@ late arrival at each corner.
      - ``pclk`` mean
    * - ``func``, ``mbist``
      - slow
-     - 3.665, 4.207
-     - 3.936
-     - 0.853, 1.059
-     - 0.956
+     - 3.715, 4.272
+     - 3.994
+     - 1.865, 2.266
+     - 2.066
    * - ``func``, ``mbist``
      - typ
-     - 2.346, 2.709
-     - 2.528
-     - 0.562, 0.704
-     - 0.633
+     - 2.382, 2.739
+     - 2.561
+     - 1.223, 1.503
+     - 1.363
    * - ``func``, ``mbist``
      - fast
-     - 1.635, 1.891
-     - 1.763
-     - 0.392, 0.494
-     - 0.443
+     - 1.659, 1.918
+     - 1.789
+     - 0.864, 1.080
+     - 0.972
    * - ``scan_shift``
      - slow
-     - 3.665, 4.207
-     - 3.936
+     - 3.749, 4.228
+     - 3.988
      - not a clock
      -
    * - ``scan_shift``
      - typ
-     - 2.345, 2.708
-     - 2.526
+     - 2.384, 2.734
+     - 2.559
      - not a clock
      -
    * - ``scan_shift``
      - fast
-     - 1.635, 1.887
-     - 1.761
+     - 1.659, 1.917
+     - 1.788
      - not a clock
      -
 
-The ``core_clk`` registers are ``u_core_bridge.capture_addr[4]`` (slow),
-``u_sample_ingress.out_tdata[138]`` (typ) and
-``u_capture_unit.pointer[5]`` (fast) in ``func`` and ``mbist``.
+The ``core_clk`` registers are ``u_event_merge.period_part[31]`` (slow),
+``u_event_merge.period_base[39]`` (typ) and
+``u_event_merge.period_base[147]`` (fast) in ``func`` and ``mbist``.
 
 .. list-table:: Port budgets (input or output delay from the mean arrival)
    :header-rows: 1
@@ -644,17 +642,17 @@ constraints give the inputs, and holds both readings to that limit.
      - Hold
      - Setup, hold with an ``sg13g2_buf_4`` on every input
    * - slow
-     - +0.009
-     - +0.020
-     - +0.004, +0.018
+     - +0.012
+     - +0.038
+     - +0.009, +0.036
    * - typ
-     - +0.008
-     - +0.008
-     - +0.003, +0.011
+     - +0.011
+     - +0.024
+     - +0.007, +0.022
    * - fast
-     - +0.008
-     - +0.004
-     - +0.002, +0.009
+     - +0.010
+     - +0.013
+     - +0.005, +0.013
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,7 +664,7 @@ under Port budgets is added to each input delay (the late arrival for
 ``-max``, the early one for ``-min``). It is taken from each output delay
 (the early arrival for ``-max``, the late one for ``-min``). Inputs are
 therefore timed exactly as the router reads the project's own
-constraints, and outputs up to 0.49 ns tighter at the slow corner, because
+constraints, and outputs up to 0.51 ns tighter at the slow corner, because
 your capture register does not share the macro's clock tree. Where a
 crossing bound ignores clock latency and reaches a port, that port gets a
 bound of its own that is shifted by the same arrival. You can read the
@@ -695,13 +693,13 @@ fast view at the slow corner), and must fail.
      - Typical setup, hold
      - Fast setup, hold
    * - ``func``, ``mbist``
-     - +0.191, +0.257
-     - +1.501, +0.116
-     - +2.072, +0.031
+     - +0.132, +0.156
+     - +1.345, +0.101
+     - +2.023, +0.031
    * - ``scan_shift``
-     - +19.56, +0.257
-     - +23.35, +0.116
-     - +25.40, +0.031
+     - +21.81, +0.156
+     - +24.80, +0.101
+     - +26.45, +0.031
 
 Using the views
 ~~~~~~~~~~~~~~~
@@ -709,12 +707,12 @@ Using the views
 Every signal port has one buffer placed at its pin, so the pin
 capacitance of an input in the views is that buffer's input and a short
 wire: 0.011 pF at the median and at most 0.056 pF at the slow corner, but
-for ``sample_tvalid[3]``, whose buffer repair moved 625 um inside
-(0.155 pF). Your timer computes its driver's delay on that capacitance as
-one load, where the macro's own timing sees the wire's resistance; with an
-``sg13g2_buf_4`` on every input the views read input hold at most
-0.018 ns more optimistic than flat timing (slow corner), within the
-uncertainty.
+for ``sample_tuser[3]``, whose pin keeps 755 um of routed wire
+(0.193 pF, ``make report-port-wires``). Your timer computes its
+driver's delay on that capacitance as one load, where the macro's own
+timing sees the wire's resistance. With an ``sg13g2_buf_4`` on every input
+the views read input hold at most 0.036 ns more optimistic than flat timing
+(slow corner), within the uncertainty.
 
 ``core_rst_n``, ``presetn`` and ``mbist_run`` are bounded by a maximum
 delay that ignores clock latency. The views hold them as setup arcs to
@@ -772,7 +770,7 @@ In ``test_mode`` a clock mux feeds the ``pclk`` domain from ``core_clk``
 and the reset synchronizers are bypassed, so scan shift runs on the core
 pin at 25 MHz. Every flop is a scan flop. There are 16 chains from
 ``scan_in[k]`` to ``scan_out[k]``. Chain k first runs through chain
-k mod 4 of partition k / 4 and then through 140 or 141 of the top's 2,244
+k mod 4 of partition k / 4 and then through 140 or 141 of the top's 2,246
 flops.
 
 .. list-table:: Scan chains, from the scan order of the current layout's placement (``build/flux_partition/place/scan_chains.txt``, ``build/flux_readout/place/scan_chains.txt``)
@@ -782,16 +780,12 @@ flops.
      - Partition chain
      - Top flops
      - Length
-   * - 0, 4, 8, 12
-     - chain 0, 1,468 flops
-     - 140
-     - 1,608
-   * - 1, 2, 3, 5, 6, 7, 10, 14
-     - chain 1, 2 or 3, 1,469 flops
+   * - 0, 2, 3, 4, 6, 7, 8, 9, 12, 13
+     - chain k mod 4, 1,469 flops
      - 140
      - 1,609
-   * - 9, 11, 13, 15
-     - chain 1 or 3, 1,469 flops
+   * - 1, 5, 10, 11, 14, 15
+     - chain k mod 4, 1,469 flops
      - 141
      - 1,610
 
@@ -846,7 +840,8 @@ about 5,200 core cycles, or about 35 us, measured on the final netlist as
      - running, done, fail
      - 0, 1, 0
    * - ``STATUS`` bit 3
-     - clear walk owed or running after the run
+     - clear walk owed or running, set in the same cycle as bit 1 at the
+       end of a run
      - 1 until the clear walk ends
    * - ``MBIST_FAIL`` (0x0018) bits 29:0
      - sticky fail flag of each macro, cleared at the start of a run
@@ -867,34 +862,27 @@ ends. At the end the clear walk runs, and the stream resumes at the next
 ``sample_tuser``. ``mbist_done`` and ``mbist_fail`` are registered in the
 core domain, and you read them as static levels.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds ``TRIGGER.POLARITY`` (bit 17 of partition offset 0x04,
-reset 0), which makes the slope trigger fire on falling slopes (Slope
-trigger in the specification, Partition registers in the interface
-document). With ``POLARITY`` left at 0 the macro behaves exactly as
-release 1.0, so firmware of release 1.0 runs unchanged. The change is a
-metal-only ECO inside the partition, and at the macro's pins nothing
-changes:
+Release 1.1 (commit ``18224e4``) added ``TRIGGER.POLARITY`` (bit 17 of
+partition offset 0x04, reset 0) to the routed partition of release 1.0 as
+a metal-only ECO, which the ECO document describes (Release 1.1: trigger
+polarity ECO). In release 1.2 the RTL carries the register, and both
+levels are laid out afresh from it. The register behaves as in release 1.1
+(Slope trigger in the specification, Partition registers in the interface
+document). Against release 1.1 the macro changes as follows.
 
-* the pins, the outline, the keep-outs and the supply taps are those of
-  release 1.0, and the partition's abstract is byte for byte the same;
-* the top's netlist and layout are those of release 1.0, and only the
-  partition GDS inside it changes, in its metal layers;
-* the Liberty views move by a few picoseconds (the port budgets above
-  hold, and ``make eco-handoff`` runs the same model and constraint checks
-  on them);
-* scan chain 2 of each partition is one register longer (1,470 in place of
-  1,469), because the polarity register is stitched into it, so the top's
-  chains that pass through it grow by one per partition. Scan patterns of
-  release 1.0 must be generated again.
-
-``make handoff`` writes the views of release 1.1 under
-``build/eco/handoff/`` (by ``make eco-handoff`` once the ECO partition is
-built), with the same files and checks as the views of release 1.0.
-The ECO and its figures are described in the ECO document (Release 1.1:
-trigger polarity ECO) and its run record.
+* The pins, the outline, the keep-outs and the supply taps are unchanged.
+* The netlists, the GDS and the Liberty views are new, and every timing,
+  power and drop figure in this guide is that of the new layout. The port
+  budgets are unchanged.
+* Each partition's four scan chains are 1,469 registers long, and the
+  top's chains are 1,609 or 1,610 registers (Scan). Scan patterns of
+  release 1.1 must be generated again.
+* ``STATUS`` bit 3 is set in the same cycle as bit 1 at the end of an MBIST
+  run. In release 1.1 it rose about four core cycles later, so a read in
+  between returned 0x2.
 
 Open items
 ----------
@@ -906,6 +894,7 @@ Open items
   kit's memory GDS alone, so the markers come from the kit's memory layout
   and the deck. They stay open, like the 10,240 off-grid Metal1 pin shapes
   that the main rules flag inside the memories. These decks ran on the
-  final layout (run record Kit decks beyond sign-off on the final top).
+  final top of release 1.0 (run record Kit decks beyond sign-off on the
+  final top) and have not been run on the layout of release 1.2.
 * The bounds of ``core_rst_n``, ``presetn`` and ``mbist_run`` cannot be
   read through the Liberty views.

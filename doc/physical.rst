@@ -11,8 +11,9 @@ the south row and MX in the north row.
 Size
 ----
 
-The outline is sized from the synthesis of the current RTL at the slow
-corner. Utilization is read as sign-off reads it: the standard cells, with
+The outline was sized from the synthesis of the release 1.0 RTL at the
+slow corner (run record Partition outline at 62 % in the sign-off reading).
+Utilization is read as sign-off reads it: the standard cells, with
 every flop counted as its scan twin, plus the memories, over the core area.
 The partition starts at 68 % in that reading, denser than the die's 62 %,
 so that the die meets its outline at RTL freeze (see below).
@@ -34,6 +35,10 @@ so that the die meets its outline at RTL freeze (see below).
      - 667,694 um2
    * - core needed at 62 %
      - 2,279,799 um2
+
+The RTL of release 1.2 adds the polarity register. It synthesizes to 44,961
+cells with 5,876 flops and 660,553 um2 of standard cells
+(``build/flux_partition/synth/``), and the outline stays as it is.
 
 Each flop grows by 14.52 um2 as it becomes an ``sg13g2_sdfrbpq`` of the same
 drive. The top's die is two partitions wide with the halos (2 x 20.16 um), a
@@ -57,7 +62,7 @@ as the top-level floorplan document derives.
    * - core
      - (10.08, 11.34) to (1805.28, 1175.58), 1795.20 x 1164.24 um
    * - starting utilization
-     - 68.3 % (netlist), 70.6 % on the placed DEF with buffers and spares
+     - 68.2 % (netlist), 70.5 % on the placed DEF with buffers and spares
    * - top's die from this abstract
      - 3721.44 x 2763.18 um, 1.347 : 1
 
@@ -67,13 +72,13 @@ The floorplan check (``scripts/check_floorplan.py``) holds the reading
 above to 68 % +- 3.
 
 Die outline at RTL freeze
-------------------------
+-------------------------
 
-The frozen design places 1,473,023 um2 in each partition (805,329 um2 of
-cells, buffers and ties, and 667,694 um2 of memories) and 403,432 um2 at
-the top (217,071 um2 of cells and 186,361 um2 of memories), 6,295,524 um2
-in all. At 62 % the die's core is then 10,154,071 um2. With the present
-margins round the core this gives the following outlines.
+The design frozen for release 1.0 placed 1,473,023 um2 in each partition
+(805,329 um2 of cells, buffers and ties, and 667,694 um2 of memories) and
+403,432 um2 at the top (217,071 um2 of cells and 186,361 um2 of memories),
+6,295,524 um2 in all. At 62 % the die's core was then 10,154,071 um2. With
+the present margins round the core this gave the following outlines.
 
 .. list-table:: Die at 62 % from the placed area
    :header-rows: 1
@@ -93,7 +98,8 @@ document), and the halos and margins take 68.04 um, so each partition may
 be at most 1,189 um tall. The partition is therefore 1186.92 um tall (314
 rows), at 68 % starting utilization, and the margin at the west and east
 die edges is 5.28 um. The die is 3721.44 x 2763.18 um (10,283,009 um2,
-1.347 : 1), and it places the frozen design at 62.9 % (``make check-die``).
+1.347 : 1), and it places the design of release 1.2 at 62.95 %
+(``make check-die``).
 The candidates that were weighed are in the outline run record.
 
 Floorplan
@@ -180,7 +186,7 @@ All 289 signal pins are on Metal4 at the north edge, 2.4 um apart, with
 (x = 907.68 um) and ``core_rst_n`` next to it. West of the clock follow the
 sample stream, right above the channel, then the flux words, the
 configuration requests and answers, the events, the MBIST broadcast and
-fail flags, and the scan and test pins, which end at x = 122.88 um. No pin
+fail flags, and the scan and test pins, which end at x = 137.28 um. No pin
 stands over the template memory.
 
 Power grid
@@ -194,8 +200,9 @@ are, so the tracks below keep their room. They are that much wider than the
 partition alone needs because the top feeds the whole die through them: at
 6 um the leg along them took about 0.9 % of the supply, against 0.4 % in the
 plan's budget, and the top's own drop analysis, which sees the pins as
-wires, read 1.62 % against its 1.1 %. At 16 um they read 0.90 % at the
-top and 1.34 % flat with the leg.
+wires, read 1.62 % against its 1.1 %. At 16 um the layout of commit
+``9a21b1a`` reads 0.85 % at the top and 1.31 % flat with the leg
+(``make check-flat-ir``).
 
 Each memory's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run
 upright on Metal4 and are crossed by Metal5 stripes, 2 um wide every 16 um,
@@ -209,7 +216,7 @@ Scan
 
 After the floorplan every ``sg13g2_dfrbpq`` flop is replaced by its
 ``sg13g2_sdfrbpq`` twin of the same drive, with ``SCE`` on ``scan_en``. After
-global placement the 5,875 flops are stitched into four chains by location,
+global placement the 5,876 flops are stitched into four chains by location,
 from ``scan_in[k]`` to ``scan_out[k]``.
 
 .. list-table:: Chains
@@ -219,7 +226,7 @@ from ``scan_in[k]`` to ``scan_out[k]``.
      - Flops
      - Region
    * - 0
-     - 1,468
+     - 1,469
      - westmost quarter of the flops
    * - 1, 2, 3
      - 1,469 each
@@ -257,7 +264,7 @@ memories too. Its points are the centres of rectangles two sites wide and
 two thirds of a row tall (0.96 x 2.52 um). No point of a rectangle lies
 farther from a cluster than its centre plus half the diagonal, 1.35 um, so
 every centre is held within 148.65 um of a cluster, and every point of the
-core then lies within 150 um. The cover needs 81 clusters. The other 23
+core then lies within 150 um. The cover needs 74 clusters. The other 30
 stand where the logic lies farthest from a cluster, which keeps the share.
 The spare script checks the placed spares against every centre again and
 stops the flow with an error when any point is out of reach. The flow's
@@ -270,17 +277,21 @@ so in the pin-free stretches of a pin edge (two stretches of 31.5 um on each
 dual-port memory), at least five sites from any pin. East of the repeater
 channel, no free row comes near enough to the seam between the I-sum row and
 the middle memory row. The nearest free rows, below the I-sum memory's pin
-halo and above the state memory's, lie 302.4 um apart, so the points midway
-are 151.2 um from both. Those points (x = 941 to 1452 um, y =
-776 to 781 um) are reached from three clusters:
+halo and above the state memory's, lie 298.62 um apart, so the line of
+points between them (y = 713.16 um) lies more than 148.65 um from both.
+Its points at x = 940.80 to 1135.68 um and 1356.48 to 1451.52 um are
+reached from three clusters:
 
-* one in the repeater channel at (870.72, 782.46), against its east side.
+* one in the repeater channel at (870.72, 721.98), against its east side.
   The channel's soft blockage only holds global placement out, so a fixed
   cluster is legal there.
-* two in the state memory's pin halo at (1081.92, 918.54) and
-  (1398.72, 918.54), 2.29 um above its pin edge. Each faces 13 pins (data
-  bits 10, 11 and 20 to 22), whose Metal2 escapes pass over the cluster,
-  because the cells use Metal1 alone.
+* two in the state memory's pin halo at (1086.72, 854.28) and
+  (1401.12, 854.28), 3.03 um above its pin edge. They face 12 pins each
+  (bits 10 and 11, and bits 21 and 22), whose Metal2 escapes pass over the
+  cluster, because the cells use Metal1 alone.
+
+A third cluster in that halo, at (1377.12, 858.06), covers the one point
+that crowding leaves open to the free rows.
 
 A fixed cell under a hard blockage fails the placement check, so the script
 cuts each run of a cluster's cells out of the halo it stands in and leaves
@@ -292,12 +303,12 @@ the rest of the halo in place.
    * - Figure
      - Value
    * - clusters
-     - 104: 94 in the free rows, 7 in pin-free stretches of halos, 1 in the
-       repeater channel, 2 in front of pins
+     - 104: 95 in the free rows, 5 in pin-free stretches of halos, 1 in the
+       repeater channel, 3 in front of pins
    * - spare gates and flops
      - 1,144, 2.2 % of the instances
    * - farthest point of the core from a spare
-     - 149.85 um, at (297.60, 11.34) under the lane 0 Q-sum memory
+     - 149.85 um, at (616.80, 11.34) under the lane 0 Q-sum memory
    * - run time of the spare script
      - about 10 s
 
@@ -323,30 +334,43 @@ setup, 20 % of each capacitance limit and 15 % of each slew limit in hand,
 because sign-off reads the slow corner with 1.12 times the extracted
 capacitance.
 
-.. list-table:: Finished tree, slow corner, extracted wires
+.. list-table:: Finished tree, slow corner, extracted wires, layout of commit 9a21b1a (``build/flux_partition/final/timing.func.slow.txt``)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - clock arrival at the 5,979 registers, spares included
-     - 1.157 to 1.323 ns, mean 1.238 ns
+   * - clock arrival at the 5,980 registers, spares included
+     - 1.182 to 1.374 ns, mean 1.279 ns
    * - lead of the memories over their read registers
-     - 0.35 to 0.38 ns
+     - 0.24 to 0.40 ns
 
 Routing and fill
 ----------------
 
 Global routing reserves 0.4, 0.3, 0.1 and 0.1 of Metal2 to Metal5 and ends
-with no overflow. Antennas are repaired on the global routes with a margin
-of 30 % under the ratios, and again after detailed routing.
+with no overflow. Setup is repaired once more on the global routes under
+the case analysis of ``mbist``, because the repair after the tree reads
+placement wires and the routed CORDIC stages came out about 0.4 ns slower
+in that mode. As after the tree, this repair neither sizes cells down nor
+takes buffers out. Antennas are then repaired on the global routes with a
+margin of 30 % under the ratios, and again after detailed routing.
 Before detailed routing, decap cells of at least 4 % of the standard-cell
 area are placed where the grid drops most, and after it the rows are filled
 with plain fill cells, since decap placed after routing breaks M1.b.
 
 A load ECO follows detailed routing. The routed wires are extracted and
 read at 1.12 times their capacitance, as sign-off reads the slow corner,
-and every driver above 90 % of its capacitance limit is sized up. Only the
-sized cells are legalised, and only their nets are routed again. Repair at
+and every driver above 90 % of its capacitance limit is sized up. A
+memory's output pin has no stronger twin, so an ``sg13g2_buf_4`` is put on
+its net instead, 12 um outside the memory's nearest edge, which clears the
+pin halo. Only the changed cells are legalised, and only their nets are
+routed again. On the layout of commit ``9a21b1a`` the ECO sized three
+event queue registers up to ``sg13g2_sdfrbpq_2`` and buffered ``A_DOUT[7]``,
+``A_DOUT[15]`` and ``A_DOUT[17]`` of the template memory, the last at
+71.1 fF against its limit of 64 fF. No driver was above 90 % of its limit
+after it (``build/flux_partition/eco/eco.log``), and the routed partition
+reads +0.326 ns of setup in ``func`` and +0.230 ns in ``mbist`` at the
+slow corner (``build/flux_partition/final/timing.MODE.slow.txt``). Repair at
 global route keeps its margin on the estimated wires, but one scan net was
 routed 1,898 um long round a crowded region and ended 5 % over its limit at
 sign-off (``runs/2026-12-24-closure.rst``).
