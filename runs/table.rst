@@ -276,3 +276,35 @@ Runs
      - as the rows above (identical DEF files)
      - sign-off DRC, LVS and antenna pass in all four configurations
      - partition 830,028, top 252,737 (sign-off cell area)
+   * - release 1.2 partition from the RTL with the polarity register, first trial (working build)
+     - load ECO, stopped on a memory output pin (73.8 fF against 64)
+     - +0.168 (load ECO's reading, slow)
+     - 0.000
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - release 1.2 partition, memory pins buffered in the load ECO
+     - final database, GDS and density
+     - +0.267 func, -0.156 mbist (router, slow, extracted)
+     - -0.865 mbist
+     - +0.067 (router, fast)
+     - not recorded
+     - 0 router markers, 0 antenna faults
+     - not recorded
+   * - release 1.2 partition, mbist repair also on the global routes (commit 0cb2ced)
+     - final database, GDS, views, sign-off
+     - +0.326 func, +0.230 mbist (router); +0.392 (sign-off)
+     - 0.000
+     - +0.070 (router, fast); +0.089 (sign-off)
+     - 137 tracks over on 134 edges, every one with free tracks
+     - 0 router markers, 0 antenna faults; sign-off DRC, LVS and antenna pass
+     - 831,685 (sign-off cell area)
+   * - release 1.2 top, record run (commit 9a21b1a build)
+     - GDS, hand-off views, sign-off, every own check
+     - +0.186 (router, slow, extracted); +0.277 (sign-off); +0.048 flat
+     - 0.000
+     - +0.031 (router, fast); +0.050 (sign-off); +0.031 flat (fast)
+     - 5 tracks over on 5 edges, every one with free tracks
+     - 0 router markers, 0 antenna faults; sign-off DRC, LVS and antenna pass; crossings failed on an unlisted scan chain end
+     - 250,893 (sign-off cell area)
