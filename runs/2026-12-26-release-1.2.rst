@@ -201,3 +201,50 @@ the top's GDS, run by hand for this record (``run_drc.py --density_only``);
 The drop of the partition alone halved while its power rose by 0.7 %. The
 sign-off report was read for its total only, and the cause was not
 traced.
+
+Not run on this layout: the kit's decks beyond sign-off (``make drc-top``,
+``make antenna-strict-top`` and ``make drc-extra-top``), the timed scan
+shift (``make check-scan-shift-timed``), and the whole polarity run with
+the layout's delays, which release 1.1 ran on its ECO netlist. The bench's
+polarity and status runs ran on the RTL and, in sign-off's ``gatesim``, on
+the synthesized and final netlists of both levels at zero delay.
+
+Clean-checkout run
+------------------
+
+``make signoff`` then ran from a clean clone of commit ``02c2b51``, placed
+beside the project's folder so that the sign-off command's ``lock`` check
+compares the locked limits, with an empty build folder and an empty home
+folder. The whole run took 104 minutes. It rebuilt both levels to GDS and the hand-off views, ran the
+sign-off command on both levels under the release bars, which compare each
+run's figures with ``runs/signoff.csv``, and every own check. The final
+DEF files of both levels are byte for byte those of the record run. Each
+step's time, in the order in which the steps ended::
+
+    === flow: passed in 2426 s
+    === model: passed in 4 s
+    === four_state: passed in 1 s
+    === floorplan_check: passed in 3 s
+    === route_results: passed in 3 s
+    === scan_shift: passed in 8 s
+    === mbist_netlist: passed in 6 s
+    === mbist_netlist_timed: passed in 248 s
+    === four_state_netlist: passed in 8 s
+    === handoff_timing: passed in 107 s
+    === equivalence: passed in 45 s
+    === partition: passed in 1355 s
+    === top: passed in 2137 s
+    === layout_checks: passed in 332 s
+    failed steps: none
+    14 passed, 0 failed
+
+The verdict lines::
+
+    SIGNOFF PASS flux_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS flux_readout: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` passed at both levels, so every main figure of the table above
+lies within 2 % of the record run's (a slack within 2 % of the period).
+``lock`` passed at both levels (2 of 2 items). The sign-off figures and
+the own checks' figures equal those of the record run above in every digit
+that the table gives.

@@ -308,3 +308,11 @@ Runs
      - 5 tracks over on 5 edges, every one with free tracks
      - 0 router markers, 0 antenna faults; sign-off DRC, LVS and antenna pass; crossings failed on an unlisted scan chain end
      - 250,893 (sign-off cell area)
+   * - release 1.2, clean checkout of 02c2b51 beside the project's folder, both levels under the release bars
+     - GDS, hand-off views, sign-off of both levels, every own check
+     - partition +0.392, top +0.277 (sign-off), +0.048 flat
+     - 0.000
+     - partition +0.089, top +0.050 (sign-off), +0.031 flat (fast)
+     - as the rows above (identical DEF files)
+     - sign-off DRC, LVS and antenna pass at both levels
+     - partition 831,685, top 250,893 (sign-off cell area)
